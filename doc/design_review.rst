@@ -1,0 +1,190 @@
+Busia-BAE design review
+=======================
+
+The plan was reviewed against the requirements before design work started,
+and a second review settled four cases in the reset and phase logic (S1 to
+S4). Each row gives the failing case that was shown, its severity, what
+changed, and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every register has a synchronous reset, but the clock gates are
+       enabled by logic that is itself in reset and stay closed.
+       emu_rsp_valid and the row history tags keep their power-up or scan
+       values after reset.
+     - serious
+     - Each domain's reset forces every clock gate of that domain open. The
+       minimum reset lengths include the gate opening.
+     - reset_check, +test=resets (reset from a random state with no
+       traffic)
+   * - R2
+     - After an idle cycle the gate of the clk_emu request register is
+       closed. Nothing in the tile sees emu_req_valid before the accepting
+       edge, so every request after a gap is lost.
+     - serious
+     - The request data register's gate is enabled straight from
+       emu_req_valid. Valid bits are not gated, and every gate stays open
+       one edge after its last use.
+     - +test=gaps (single requests after idle gaps of 1 to 5 cycles)
+   * - R3
+     - The multicycle hold exception was written from clock to clock, so it
+       also relaxed the hold check on the clk_emu toggle bit. A hold miss
+       there at FF flips the detected phase and tears the 160-bit request.
+     - serious
+     - The exception names only request_q to ingress_q and egress_q to
+       response_q. The toggle bit and every other path between the two
+       clocks keep ordinary timing.
+     - sign-off hold slack at SS, TT and FF, design port assertion that
+       ingress and egress change only on mid-cycle edges (all runs)
+   * - R4
+     - A core reset in the middle of a host write burst empties the FIFOs.
+       The host sees only back-pressure and sends its next data beat, which
+       is decoded as a command, and the cut-off command never gets a status
+       beat.
+     - serious
+     - A core or host reset clears the burst engine and both FIFOs. The tile
+       then sends a status beat with the reset code and holds
+       host_req_ready low until the host has taken it.
+     - +test=resets (core reset alone and host reset alone in mid-burst,
+       then the first command), +test=backdoor
+   * - R5
+     - A backdoor write that reads at edge 6 learns of the design read for
+       edge 7 only at edge 6. Both write bank 3 back at edge 10 and one
+       update is lost.
+     - serious
+     - The scheduler reads the design access's stage-5 register, two edges
+       ahead of its bank read, and decides admission in the cycle before
+       the backdoor's read edge from registers only.
+     - row pipeline model, +test=conflicts
+   * - R6
+     - In a backdoor write burst to one row, word j+2 wants to read the row
+       at the edge where word j writes it back, and the write-back of word
+       j+1 blocks it again. The backdoor gets at most half of its slots.
+     - serious
+     - The history holds four entries. An access whose row is being written
+       back at its read edge takes the row from the history and does not
+       read the bank.
+     - row pipeline model, +test=workload (backdoor accesses per 1,000
+       slots on a write burst to one row), +test=backdoor
+   * - R7
+     - One read word register served both ports and was also the design
+       egress register. A backdoor read loaded it at edge 12, where clk_emu
+       samples a design word, and the multicycle exception hid the race.
+     - serious
+     - The design egress register is loaded only by design reads. Backdoor
+       words go through their own register to the response FIFO.
+     - design port assertion with backdoor reads in flight
+       (+test=conflicts, +test=workload), sign-off hold slack at SS, TT and
+       FF
+   * - R8
+     - The floorplan was sized for 12,000 um2 of cells, but the units add
+       up to about 45,000 cells, about 7,400 um2 with scan. At 63% that core
+       is 265 x 189 um, smaller than the arrangement as drawn.
+     - serious
+     - The outline follows the first synthesis. The arrangement is kept,
+       the central band takes the height that the bank rows leave, and a
+       fallback is named for a band density above 60%.
+     - floorplan check in CI (utilization, aspect, macro orientation, pin
+       sides)
+   * - R9
+     - Clocking the macros 40 ps early spends two thirds of the 60 ps skew
+       budget and buys only about 19 ps of hold at FF, where the macros'
+       50 ps hold binds.
+     - serious
+     - Early macro clocks were dropped. Macros and their registers hang at
+       one tree level, and hold is met with about one delay cell on each
+       macro input.
+     - hold_buffers, clock_tree (macro clock pins counted)
+   * - R10
+     - The cell ceiling in the limits is twice the planned size, above what
+       sign-off fits in one level on this machine. The limits set no goal
+       for skew or insertion delay and may leave hold at TT unchecked.
+     - serious
+     - None. The ceiling only guards against wrong synthesis settings, and
+       each synthesis reports its count against the planned size. Skew and
+       insertion delay are measured per domain by the project's own script,
+       because the command's figures count one set of registers. Sign-off
+       times every mode at SS, TT and FF.
+     - cell count of each synthesis in the run table, clock_tree, sign-off
+       hold slack at TT
+   * - R11
+     - With one word per 128-bit beat at 400 MHz the backdoor fills only
+       0.73 of its slots, and single-word commands half of that.
+     - minor
+     - A data beat carries floor(128 / W) words.
+     - +test=workload (backdoor accesses per 1,000 slots at W = 8, 32 and
+       128)
+   * - R12
+     - After a reset of the emulation side alone, a request taken in the
+       first cycle meets a core that has not found the phase yet.
+     - minor
+     - The core keeps a phase bit that toggles every cycle and is corrected
+       from the toggle bit. emu_req_ready rises only once the phase is
+       known.
+     - +test=resets (emulation reset alone in mid-traffic, an access in the
+       first cycle after it)
+   * - R13
+     - The ring had no back-pressure, so flits were lost during a ring
+       reset, and a descriptor write taken just before a core reset was
+       lost without a trace.
+     - minor
+     - Valid/ready on every ring hop. A descriptor access cut short by a
+       core reset sets error bit 4.
+     - +test=ring, +test=resets (ring reset alone and core reset alone
+       during descriptor traffic), +test=descriptors
+   * - R14
+     - A descriptor with depth 1,025 at W = 128 and fold 2 puts word 1,024
+       on bank row 256, which wraps to row 0 and overwrites word 0.
+     - minor
+     - A descriptor whose rows would pass bank row 255 is refused when it
+       is written, and error bit 3 is set.
+     - +test=descriptors
+   * - S1
+     - The reset synchronizers' outputs fell as soon as the pin did. They
+       drive synchronous resets and clock-gate enables, so a fall just
+       before an edge could break setup or hold on thousands of registers
+       and change a gate's enable while its latch was open.
+     - serious
+     - Two asynchronously asserted stages are followed by two plain stages,
+       so a reset reaches logic only at a clock edge. Gate overrides and
+       synchronous resets are driven only from that output.
+     - reset_check, +test=reset_lengths (resets started in each cycle of a
+       transfer between clocks), +test=resets
+   * - S2
+     - The reset status beat looked like any other response beat. A host
+       waiting for read data took it as data and could not tell that its
+       command had been dropped.
+     - serious
+     - host_rsp_reset is high with the reset status beat and never with
+       any other beat.
+     - +test=resets (core reset after the host has taken 3 of 8 read data
+       beats), sign-off mutants
+   * - S3
+     - A write data beat that the host held offered through a core reset
+       was the first beat taken afterwards, and the burst engine decoded it
+       as a command.
+     - serious
+     - Command beats are marked by host_req_command. After the reset beat
+       has been taken, request beats are discarded until one arrives with
+       host_req_command high.
+     - +test=resets (write data beat held through a core reset), backdoor
+       model
+   * - S4
+     - A reset of the emulation side disturbed the clk_emu toggle bit, and
+       the core corrected its slot phase by one edge while a backdoor write
+       was between its read and its write-back. The write-back then fell on
+       a D edge beside a design read of the same bank.
+     - serious
+     - The toggle bit is reset only with the core and keeps running through
+       rst_emu_n. After a core reset no backdoor or descriptor access
+       starts until the phase is known.
+     - +test=resets (rst_emu_n released in the middle of a host write
+       burst, every word read back), row pipeline model (phase case)

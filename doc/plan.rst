@@ -1,0 +1,700 @@
+Busia-BAE plan
+==============
+
+Busia-BAE holds the memories of an emulated design for one tile of the
+emulator memory board. The board ASIC carries 16 of these tiles. On the west
+edge the emulation fabric reads and writes words of those memories at the
+emulation clock. On the east edge the host loads and dumps them through the
+backdoor, and on the south edge the register ring loads the descriptor table
+that says where each memory lives. All three reach one store of 32
+single-port 256 x 64 macros through a shared core pipeline at 1.1 GHz.
+
+The tile is hardened as one flat level, and its top module is ``bae``. Port
+behaviour, beat formats and registers are given in Busia-BAE interface and
+are not repeated here. Figures that rest on the macros' Liberty are marked as
+estimates, because the kit ships the fakeram and fakeregfile macros with a
+typical view only.
+
+Sizes
+-----
+
+The sizing parameter ``SLICES`` is the number of 64-bit macros in a bank. We
+plan for 4 and accept 2 to 4. A bank row is one word of each macro side by
+side, and the pack/unpack window is two bank rows.
+
+==============  =========================  ==========  ==========  =================
+figure          rule                       SLICES = 2  SLICES = 3  SLICES = 4
+==============  =========================  ==========  ==========  =================
+banks           fixed                      8           8           8
+storage macros  8 x SLICES                 16          24          32
+bank row S      64 x SLICES bits           128         192         256
+window          2 x S                      256         384         512
+global rows     8 banks x 256 macro words  2,048       2,048       2,048
+capacity        2,048 x S bits             256 Kbit    384 Kbit    512 Kbit (64 KiB)
+==============  =========================  ==========  ==========  =================
+
+At the planned size the 16 tiles hold 1 MB. The lower limit on SLICES comes
+from the widest word. A word of up to 128 bits must fit in the window at any
+offset. The offset in the first row can be as large as S - 1, and we need
+S - 1 + 128 <= 2S, that is S >= 127. SLICES = 2 is the smallest size that
+meets it. The upper limit is the size that the floorplan is drawn for, where
+a bank is a 2 x 2 block of macros. Throughput does not depend on SLICES.
+Each port gets one access every two core cycles at any size.
+
+At SLICES = 3 the row size is not a power of two, and the row division in
+the address unit becomes a division by 192. Only SLICES = 4 is timed and
+signed off.
+
+Descriptors
+~~~~~~~~~~~
+
+The descriptor table has 256 entries, one per memory number, and an entry is
+one 64-bit word of a 256 x 64 macro (``u_address.u_descriptors``). The
+fields take 40 bits:
+
+===============  ====  ==============================
+field            bits  why that many
+===============  ====  ==============================
+width_minus_one  7     W from 1 to 128
+depth            20    up to 2^19 one-bit words, the whole store at SLICES = 4
+fold             2     2, 4 or 8 banks, and 0 is refused
+base_bank        3     8 banks
+base_row         8     256 bank rows
+===============  ====  ==============================
+
+The remaining 24 bits are stored and read back with no effect.
+
+Addressing
+----------
+
+For word index i of a memory with width W, fold F and row size S, the
+address unit computes the bit position p = i x W, the memory row r = p / S
+and the offset o = p mod S. Memory row r lies in bank (base_bank + r mod F)
+mod 8 at bank row base_row + r / F. The window is row r in bits 0 to S-1
+and row r+1 in bits S to 2S-1, and the word is window bits o to o + W - 1.
+Because F is at least 2, rows r and r+1 are always in different banks and
+both are read in one cycle.
+
+As an example, take W = 40, F = 2, base_bank = 3 and base_row = 100 at
+SLICES = 4, and word 51:
+
+* p = 51 x 40 = 2,040, so r = 7 and o = 248.
+* Row 7 is in bank (3 + 1) mod 8 = 4 at bank row 100 + 3 = 103.
+* Row 8 is in bank (3 + 0) mod 8 = 3 at bank row 100 + 4 = 104.
+* o + W = 288 is above 256, so the word straddles. Its bits 0 to 7 are bits
+  248 to 255 of row 7, and its bits 8 to 39 are bits 0 to 31 of row 8
+  (window bits 248 to 287).
+
+An index at or above the depth is out of range. The range check runs in the
+same stage as the multiply, and a product of an out-of-range index is not
+used. A descriptor write is refused when fold is 0 or when the memory's
+last row would pass bank row 255, that is when
+base_row + ceil(ceil(depth x W / S) / F) - 1 > 255. With the memory above
+and a depth of 1,000 the memory takes 157 rows, 79 bank rows, and ends at
+bank row 178, which is accepted. A depth of 4,000 would end at bank row 412
+and is refused. The check is made on the ring side before the write is sent
+to the core. It keeps a memory inside its banks but does not keep two
+memories apart, which is left to the host.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - design port
+     - bae_emu_port
+     - clk_emu request and response registers, toggle bit, core ingress and
+       design egress registers on the mid-cycle edge
+   * - backdoor
+     - bae_host_port, bae_async_fifo
+     - reset beat and command discard on clk_host, a request FIFO and a
+       response FIFO (64 x 128, two 64 x 64 macros each), burst engine on
+       clk_core
+   * - ring node
+     - bae_ring_node
+     - flit pass-through, registers and error bits, descriptor access
+       handshake into clk_core
+   * - slot scheduler
+     - bae_scheduler
+     - slot phase, bank reservations, backdoor admission
+   * - address unit
+     - bae_address_unit
+     - descriptor reads and writes, i x W, range check, bank, row and
+       offset of both rows
+   * - bank
+     - bae_bank (x8)
+     - SLICES macros, the bank clock gate, write data registers, read data
+       gating
+   * - row engine
+     - bae_row_engine, bae_pack, bae_unpack
+     - window assembly, row history and forwarding, pack and merge of write
+       words, unpack of read words
+   * - wrappers
+     - bae_sram_256x64, bae_fifo_ram_64x64, bae_clock_gate, bae_sync,
+       bae_reset_sync
+     - the only modules that name kit cells or macros
+
+The burst engine asks the address unit for the memory's descriptor when a
+command starts, then turns the command into word accesses, one word per
+access and in order. A data beat carries K = floor(128 / W) words, which
+lets a burst of narrow words keep the backdoor slots busy. The engine bounds
+its outstanding accesses to 16 and reserves response FIFO room for the read
+beats that they can fill. The core can then deliver a response in any cycle.
+
+Core pipeline
+-------------
+
+Core edges are counted from the clk_emu edge (edge 0) that accepts a design
+request. Even edges coincide with clk_emu edges, and odd edges fall in the
+middle of the emulation cycle. Each port has its own request stages up to
+the bank read, and the row engine from the bank read onwards is shared. A
+bank operation belongs to the edge at which the macro captures it.
+
+=========  ==============================
+core edge  stage
+=========  ==============================
+1          core ingress register (mid-cycle edge)
+2          descriptor macro captures the memory number
+3          descriptor register
+4          bit position i x W, range check
+5          bank, row and offset of both rows, seen by the scheduler
+6          bank address, enables and clock-gate enables, registered beside the banks
+7 (R)      bank macros capture the read (a D edge)
+8 (R+1)    window register
+9 (R+2)    merged row register (forwarding and merge in the cycle before)
+10 (R+3)   bank macros capture the design write-back (an H edge), unpack stage 1
+11 (R+4)   design egress register, loaded only by design reads
+12         clk_emu response register (clk_emu edge 6)
+=========  ==============================
+
+The fabric samples the response at clk_emu edge 7. The latency is therefore
+L = 12 / 2 + 1 = 7 emulation cycles for all reads, one cycle inside the
+limit of 8. A write returns nothing.
+
+The macro read data comes 218 ps after edge 7. With the 27 ps uncertainty
+and about 10% derate on the macro, about 600 ps are left for the wire to
+the central band and the select of older history rows before the window
+register. This is an estimate.
+
+Slots and bank use
+------------------
+
+The core alternates design slots and backdoor slots. Design reads are
+captured on odd edges (D edges). Everything else that touches a bank is
+captured on even edges (H edges). The descriptor macro is read once a cycle,
+by the design on even edges and by the backdoor and the ring on odd edges.
+
+Bank use follows four rules:
+
+#. A D edge carries only the design read.
+#. An H edge carries design write-backs, backdoor reads and backdoor
+   write-backs, with at most one operation per bank.
+#. A backdoor access that reads at H edge e writes back at e+4. It is
+   admitted at e only if no write-back uses a bank that it must read at e,
+   and, if it writes, only if the design read for e+1 is not a write to a
+   bank that it writes back at e+4. The design read for e+1 writes back at
+   e+4 too.
+#. An access whose row is being written back at its own read edge does not
+   read that bank. It takes the row from the history instead (skip-read).
+
+The scheduler decides admission in the cycle before e from registers only.
+It uses the design read's stage-5 register, which for the read at e+1 is
+loaded at e-1. A backdoor access that is not admitted waits in its stage for
+the next H edge. The backdoor thus stays in order, and the design side
+never waits.
+
+For example, a design write to a word in bank 3 reads at edge 7 and writes
+back at edge 10. A backdoor write to bank 3 that wants to read at edge 6
+would also write back at edge 10. The scheduler sees the design access in
+its stage-5 register at edge 5 and holds the backdoor access, which tries
+again at edge 8.
+
+Skip-read keeps a backdoor write burst to one row at full rate. Words j,
+j+1 and j+2 read at e, e+2 and e+4. At e+4 word j writes its row back, and
+word j+2 takes the same row from the history instead of waiting a slot.
+
+Backdoor share of slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+There is one H edge every two core cycles, 550 million backdoor slots a
+second. The host side delivers 400 million beats a second, and each beat
+holds K words.
+
+===  ==  ========================  =======================
+W    K   words offered per second  share of backdoor slots
+===  ==  ========================  =======================
+8    16  6.4 G                     1.0 (slot-limited)
+32   4   1.6 G                     1.0 (slot-limited)
+128  1   400 M                     0.73 (beat-limited)
+===  ==  ========================  =======================
+
+The shares are before bank conflicts. Where the design side writes back on
+a bank that a backdoor access needs, the backdoor yields that slot.
+
+Row history and forwarding
+--------------------------
+
+Every access merges on the latest value of its rows. The row engine keeps
+the merged rows of the accesses that read at the last four edges, each
+tagged with its two (bank, row) pairs and whether it writes back.
+
+Four entries are enough. An access that reads at R can miss only writes of
+accesses that read at R-1 to R-3, which write back at R or later. The fourth
+entry (R-4) matters when it is a backdoor access. That access writes back at
+R itself, and its row is the one that skip-read takes. Anything that read at R-5 or earlier has written
+back by R-1, and the macro already holds it.
+
+In cycle R+1 each 256-bit half of the window takes the youngest matching
+history row, else the macro data. The youngest entry is the access that
+read at R-1, and its merged row is loaded at R+1, the same edge as our
+window register. That gives the one-cycle loop that the architecture fixes:
+
+   merged row register, row compare, 512-bit select, merge, merged row
+   register
+
+The compare is made from registered tags, and its select drives 512
+multiplexers. Older entries (R-2 to R-4) are ready a cycle earlier and are
+selected into the window register at R+1, off the loop. This loop is the
+path we expect to limit the core clock.
+
+Where two accesses meet on one word, the one whose bank read comes first
+takes effect first. That gives the ordering rules of the interface
+specification (Busia-BAE interface, section Accesses that meet).
+
+Crossings
+---------
+
+========  ========  ===========================================  ======================================
+from      to        what                                         how
+========  ========  ===========================================  ======================================
+clk_emu   clk_core  request_q to ingress_q (160 bits and valid)  mid-cycle edge, multicycle hold
+clk_core  clk_emu   egress_q to response_q (128 bits and valid)  mid-cycle edge, multicycle hold
+clk_emu   clk_core  toggle_q to toggle_sample_q                  all core edges, ordinary timing
+clk_core  clk_emu   phase known, into emu_req_ready              static level, ordinary timing
+clk_host  clk_core  request FIFO pointers                        Gray code, two-stage synchronizers
+clk_core  clk_host  response FIFO pointers                       Gray code, two-stage synchronizers
+clk_ring  clk_core  descriptor access                            four-phase handshake, data held stable
+clk_core  clk_ring  error events                                 one toggle bit per kind
+========  ========  ===========================================  ======================================
+
+Emulation and core clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 288 data bits between clk_emu and clk_core cross on the core's
+mid-cycle edge. The request register is loaded at clk_emu edge 0 and the
+ingress register takes it at core edge 1, one core period later. The next
+request is loaded at clk_emu edge 2, one core period after edge 1. Each
+direction therefore has one core period (909 ps) for setup and one core
+period of margin for hold, and the response direction is the same picture
+shifted to edges 11 and 12.
+
+Static timing does not know that the core registers load only on odd edges.
+It checks hold against the even edge that coincides with the clk_emu edge.
+The constraints therefore carry a multicycle hold exception from the clk_emu
+request register to the ingress register and from the egress register to
+the clk_emu response register, named register by register. An assertion in
+the design port, active in every testbench run, checks that both core
+registers change only on mid-cycle edges. Every other path between the two
+clocks keeps ordinary timing.
+
+The core finds the mid-cycle edge from the clk_emu toggle bit
+(``toggle_q``), which inverts at each clk_emu edge. The core samples it at
+all core edges. The sample changes only at odd edges, and a change marks
+the edge just taken as a D edge. The core's phase bit toggles each
+core cycle and is corrected from that, and ``phase_known`` is set at the
+first change seen. Note that the toggle path has same-edge hold to meet
+between the two trees, and it has no exception.
+
+The toggle bit is reset only with the core. It keeps running through an
+emulation reset, and the phase does not change while the core runs. After a
+core reset, emu_req_ready waits for ``phase_known``, and no backdoor or
+descriptor access starts before it.
+
+Backdoor and ring
+~~~~~~~~~~~~~~~~~
+
+The backdoor FIFOs use 7-bit Gray pointers (64 entries and a wrap bit)
+through two-stage synchronizers. The data is read only after its pointer
+has crossed, and a show-ahead register on the read side presents it. The
+pointer round trip is a few cycles, well below the 64 entries of a macro, so
+a burst is never throttled by the crossing.
+
+The ring node holds the descriptor request stable, raises a request that the
+core synchronizes, and the core copies the data and answers with an
+acknowledge that the ring synchronizes back. An access takes about three
+ring cycles.
+
+Error events from the core (design range, backdoor range, bad command)
+cross as toggle bits, and the ring side sets the sticky bit on a change. Two
+toggles inside one ring cycle would cancel each other. A bit therefore
+toggles again only after the ring side has echoed the last toggle back, and
+events that come sooner are merged into one pending toggle.
+
+Asynchronous crossings are bounded by a maximum delay without clock latency
+and are not checked for hold.
+
+Resets
+------
+
+Each domain has an active-low reset pin. All registers except the reset
+synchronizers use synchronous reset, because ASAP7 has no scan flip-flop
+with an asynchronous reset. A reset synchronizer (``bae_reset_sync``) has
+two stages that assert asynchronously and release on the clock, followed by
+two plain stages. Assertion therefore reaches logic only at a clock edge,
+and no D input or clock-gate enable changes between edges. Release comes 4
+edges after the pin rises. In scan mode the synchronizer is bypassed.
+
+Because a synchronous reset needs clock edges, each domain's reset also
+forces the clock gates of that domain open (enable or not reset). A reset that is
+asserted between edges 0 and 1 of a clock is low at the logic from edge 2,
+the gates open for edge 3, and the whole domain is reset at edge 3.
+
+==================  ========  =========================  ==============================
+copy                clock     from                       resets
+==================  ========  =========================  ==============================
+core_reset_n        clk_core  rst_core_n                 scheduler, banks, row engine, address unit
+emu_core_reset_n    clk_core  rst_emu_n and rst_core_n   design-side state inside the core
+host_core_reset_n   clk_core  rst_host_n and rst_core_n  core sides of both FIFOs, burst engine
+ring_core_reset_n   clk_core  rst_ring_n and rst_core_n  core side of the descriptor handshake
+emu_reset_n         clk_emu   rst_emu_n and rst_core_n   design port registers, emu_req_ready
+emu_toggle_reset_n  clk_emu   rst_core_n                 the toggle bit
+host_reset_n        clk_host  rst_host_n and rst_core_n  host sides of both FIFOs, reset beat
+ring_reset_n        clk_ring  rst_ring_n                 ring node
+ring_abort_reset_n  clk_ring  rst_core_n                 aborts a descriptor access (error bit 4)
+==================  ========  =========================  ==============================
+
+Where a copy combines two pins, the AND is taken before the synchronizer.
+A reset thereby reaches both sides of every FIFO and handshake that its
+domain shares, and no pointer pair is left half reset.
+
+The descriptor table and the stored words are not cleared by any reset. What
+each reset does at the ports, and the restart of the backdoor with its
+reset status beat, are given in Busia-BAE interface, section Resets.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low long enough for the clocks that it reaches to take
+it, for the gates to open, and for the handshakes behind it to settle. We
+count in the slowest clock that the reset reaches:
+
+* 1 cycle for the pin's arbitrary phase against that clock,
+* 2 cycles until the reset is at the logic, with the gates opening for the
+  third edge,
+* the cycles that the longest crossing or pipeline behind it needs to
+  settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - slowest clock
+     - settling behind it
+     - cycles needed
+     - minimum
+   * - rst_core_n
+     - clk_ring
+     - acknowledge of the descriptor handshake seen on the ring side, 2
+     - 5
+     - 8 clk_ring cycles (80 ns)
+   * - rst_emu_n
+     - clk_emu
+     - design pipeline emptied, 12 core edges (6 clk_emu cycles)
+     - 9
+     - 16 clk_emu cycles (29.1 ns)
+   * - rst_host_n
+     - clk_host
+     - FIFO pointers through the synchronizers, 2, and backdoor accesses
+       leaving the core pipeline, about 14 core cycles (6 clk_host cycles)
+     - 11
+     - 16 clk_host cycles (40 ns)
+   * - rst_ring_n
+     - clk_ring
+     - request of the descriptor handshake seen on the core side, 1
+     - 4
+     - 8 clk_ring cycles (80 ns)
+
+We let rst_emu_n and rst_host_n outlast the accesses of their port that are
+already in the core, so that nothing from before the reset is still moving
+when the port reopens. Every minimum leaves at least three cycles of
+margin. rst_core_n also reaches clk_host, where its 80 ns cover the 11
+clk_host cycles (27.5 ns) that the FIFOs need. Every clock must run while
+any reset is low.
+
+After a reset that reaches clk_emu or clk_core, emu_req_ready rises once
+the phase is known. After rst_core_n the core copy is released 4 core edges
+after the pin (2 clk_emu cycles) and the toggle bit 4 clk_emu edges after
+the pin,
+the first toggle change is seen within one more clk_emu cycle, and
+emu_req_ready follows one edge later. That is about 6 clk_emu cycles,
+inside the 8 that the interface specification allows.
+
+Clock structure and idle power
+------------------------------
+
+Clock gates sit next to each root, one per branch.
+
+===========================  ==================  ==============================
+branch                       clock               contents
+===========================  ==================  ==============================
+u_bank[0..7]                 clk_core            the bank's macros and its write data registers
+row engine                   clk_core            window, history, merge and unpack registers
+address unit                 clk_core            descriptor macro and address stages
+design port, core side       clk_core            ingress and egress registers
+design port, emulation side  clk_emu             request data register, response register
+backdoor, core side          clk_core            burst engine and FIFO core-side logic
+FIFO macros                  clk_host, clk_core  write and read clocks, gated by their enables
+===========================  ==================  ==============================
+
+Each gate is enabled one cycle ahead from registers that are themselves
+clocked while the gate is closed. It stays open one edge after its last use,
+which lets the last stage behind it clear. The valid bits that drive the
+enables, and the other control registers, are not gated. A bank gate for the read at edge 7, for example, is enabled from the
+stage-6 register. Because the gate sits at the root and its enable comes
+from a register at a leaf, the enable path loses the insertion delay (up to
+380 ps) from its 909 ps, and it is placed and timed as a real path.
+
+The clk_emu request data register is the exception. Its gate is enabled
+straight from emu_req_valid, because nothing inside the tile knows of a
+request sooner. emu_req_valid arrives 820 ps into the 1,818 ps cycle, and
+with the 55 ps uncertainty about 940 ps remain to reach the gate.
+
+The root gates of clk_core and clk_emu are built alike and balanced to one
+insertion delay, at most 380 ps at SS. Skew within each domain is held to
+60 ps with the macros' clock pins counted. Each bank's macros and the
+registers that drive them hang at the same tree level. Synthesis adds
+register-level gates below the root gates.
+
+Idle means no design request, the backdoor and the ring quiet, and every
+clock running, because a board sits halted through most of a debug session.
+In idle only the clock roots, the gates and a few hundred control registers
+toggle. The banks, the row engine, the address unit and the port data
+registers see no clock. The limit is idle standard-cell power at most 15% of
+full load. Macro power is not part of it.
+
+Hold
+----
+
+Hold is the known risk of the tile. It has four sources:
+
+* the 2,754 macro inputs with their 50 ps hold,
+* the toggle bit's same-edge hold between the clk_emu and clk_core trees,
+* branches behind different root gates, whose latencies part at FF,
+* scan paths, which in shift see the whole difference between branches.
+
+The macro inputs are counted as 33 x 74 on the 256 x 64 macros (address,
+enable, write enable, write data) and 4 x 78 on the FIFO macros (both
+addresses, both enables, write data). The FIFO write masks are tied high and
+need no hold buffer. At FF a write data register that drives a macro pin
+(a few fF) has a clock-to-output delay near 40 ps. Against the 50 ps hold
+and the 8 ps uncertainty, a pin is about 18 ps short when register and macro
+see the same clock arrival. One small hold buffer (HB1xp67 to HB2xp67, 12
+to 20 ps at FF) covers most pins, 160 to 200 um2 over all of them. This is
+an estimate, because the 50 ps comes from the macros' typical Liberty.
+
+The other sources are smaller. The toggle bit is a single path and needs a
+buffer or two at most. Paths between branches see what the tree leaves of
+the 60 ps skew. Scan paths are direct connections from an output to the
+next scan input with almost no delay, and they need buffers where
+neighbours in a chain see different clock arrivals. Lockup latches take
+care of the changes of branch.
+
+Hold buffers must stay under 7% of standard-cell area, shared out as below.
+
+============  ============  ============  =============  =========================
+share         of cell area  at 7,400 um2  at 12,000 um2  expected
+============  ============  ============  =============  =========================
+macro inputs  3%            222 um2       360 um2        160 to 200 um2 (estimate)
+scan paths    2%            148 um2       240 um2
+the rest      2%            148 um2       240 um2
+total         7%            518 um2       840 um2
+============  ============  ============  =============  =========================
+
+Hold is met at SS, TT and FF.
+
+Scan
+----
+
+All registers but the reset synchronizers are scan flip-flops. There are 16
+chains, stitched by placement, and they are shared out between the domains
+in proportion to their flip-flops, with at least one chain per domain. A
+chain stays in one clock domain and, where lengths allow, in one gated
+branch. In shift the chip drives the 100 MHz scan clock into all four clock
+ports, and each branch runs through its own tree. A lockup latch sits at
+each change of branch or domain along a chain. It turns the tree difference
+into half a scan period of hold margin.
+
+``scan_mode`` high opens every clock gate and bypasses the reset
+synchronizers, and ``scan_en`` high selects the scan inputs.
+
+Floorplan
+---------
+
+Utilization is measured as sign-off measures it, standard cells and macros
+over the core area, on the scan netlist before the clock tree. The macros
+take 24,110 um2 (33 x 16.72 x 42.0 um and 4 x 8.36 x 28.0 um). The first
+plan assumed 12,000 um2 of cells, but the units add up to about 45,000
+cells, about 7,400 um2 with scan. The outline at 63% and 1.4:1 for both:
+
+================================================  ===================  ==================
+figure                                            12,000 um2 of cells  7,400 um2 of cells
+================================================  ===================  ==================
+cells and macros                                  36,110 um2           31,510 um2
+core at 63%                                       57,300 um2           50,000 um2
+outline at 1.4:1                                  283 x 202 um         265 x 189 um
+width left beside four banks (173.6 um)           110 um               91 um
+central band (height less two bank rows, 168 um)  34 um                21 um
+================================================  ===================  ==================
+
+The first synthesis fixes the outline, and the arrangement below is kept
+whatever it gives. The core is never enlarged past 63%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north row
+     - banks 0 to 3, west to east
+   * - south row
+     - banks 7 to 4, west to east, so bank 3 sits over bank 4 and bank 7
+       under bank 0
+   * - central band, 21 to 34 um
+     - row engine, between the two bank rows, over the full width
+   * - west strip
+     - design port at the edge, descriptor macro and address unit beside
+       the band's west end, ring node at the south
+   * - east strip
+     - four FIFO macros stacked on the east edge with pins facing west,
+       burst engine
+
+The strips share the width that the bank rows leave. In the larger outline
+that is 110 um, about 45 um west and 52 um east, with 13 um left for gaps
+between banks. In the smaller outline only 91 um are left. There the banks
+abut and the strips narrow to about 42 and 49 um. The bank blocks have no
+pins on their outer edges, and abutting them costs no routing.
+
+A rough count of the row engine (about 3,700 registers and two 512-bit
+shifters, some 2,400 um2) puts the part of the band between the bank rows
+near 65% in the smaller outline. If the band's density passes about 60%,
+the bank channels narrow from 10 to 6 um and the unpack stages and the
+backdoor response path move into the strips. We expect to need this in the
+smaller outline.
+
+Bank blocks
+~~~~~~~~~~~
+
+A bank is a 2 x 2 block of macros, 43.4 x 84 um (two 16.72 um columns and
+a 10 um channel, two 42 um rows). The macros have their pins on the west
+edge. The west column is mirrored (MY) and the east column is not (R0), so
+all four pin edges face the channel inside the block. The channel holds the
+bank's clock gate, write data registers and read gating. Its wires leave
+toward the central band on M5 and M7 over the macros, which block M1 to M4
+only. A bank needs about 530 such wires, against some 900 M5 tracks over the
+block's width. The descriptor macro is mirrored so that its pins face the
+band, and the FIFO macros are R0 with their pins facing west.
+
+Pins
+~~~~
+
+=====  ==========================================  ====  ======
+edge   interface                                   pins  layers
+=====  ==========================================  ====  ======
+west   design side, clk_emu, rst_emu_n             293   M4, M6
+east   backdoor, clk_host, rst_host_n              264   M4, M6
+south  ring, clk_ring, rst_ring_n                  70    M5, M7
+north  scan, clk_core (at the centre), rst_core_n  36    M5, M7
+=====  ==========================================  ====  ======
+
+The west edge is the busiest, at 293 pins on 189 um, one pin every 0.65 um.
+That is more than ten tracks a pin on M4.
+
+Signals are routed on M2 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+M1 and M2 follow the standard-cell rows. M5 and M6 straps reach the macros'
+M4 supply rails, and M8 and M9 form the top mesh. Power enters from the
+package bumps above the tile, one bump per rail every 50 um, each landing on
+the M9 straps under a 16 um pad. These landing points are sign-off's power
+sources, 15 to 20 per rail on the smaller outline.
+
+The static IR drop must stay within 3% on each rail (19 mV at the SS supply
+of 0.63 V). The tile is one level and takes the whole 3%. The
+analysis takes 2.0 mW for each 256 x 64 macro and 1.2 mW for each FIFO
+macro, 70.8 mW of macro power in all, together with the standard-cell power
+from the workload run.
+
+Budgets
+-------
+
+================  ==========================================================================
+item              budget
+================  ==========================================================================
+setup             SS, 0.63 V, 100 C, 5% OCV, uncertainty 3% of each period
+hold              SS, TT and FF, 8 ps uncertainty
+hold buffers      under 7% of standard-cell area (macro inputs 3%, scan 2%, the rest 2%)
+clock             skew 60 ps per domain, insertion delay at most 380 ps on clk_core and clk_emu
+design side port  820 ps input and output delay on clk_emu
+backdoor port     1,375 ps input and output delay on clk_host
+ring port         4 ns input and output delay on clk_ring
+scan ports        40% of the period each way
+Vt                SLVT at most 32% of cells, flip-flops and clock buffers LVT
+idle power        standard-cell power in idle at most 15% of full load
+cells             80,000 planned at SLICES = 4, set by the first synthesis
+design side       one access per clk_emu cycle, read latency at most 8 clk_emu cycles
+================  ==========================================================================
+
+The setup uncertainty comes to 27 ps on clk_core, 55 ps on clk_emu, 75 ps on
+clk_host and 300 ps on clk_ring and clk_scan.
+
+Port delays are taken from the mean clock arrival, and the insertion delay
+does not come out of them. On the design side the 820 ps leave about
+940 ps of the 1,818 ps cycle for the path between pin and register in each
+direction. The backdoor keeps about 1,050 ps of its 2,500 ps.
+
+Sign-off
+--------
+
+The one level is ``bae``. Its sign-off configuration (``signoff/bae.toml``)
+includes the locked limits (``signoff/bae.limits.toml``) and has two modes,
+``func`` and ``shift``. The functional constraints create clk_core (909 ps)
+and clk_emu (1,818 ps) from their ports and time them together, with
+clk_host (2.5 ns) and clk_ring (10 ns) asynchronous. The shift constraints
+create only clk_scan (10 ns) on all four clock ports. Both are in ps and fF
+and arranged by clock and by interface (``constraints/func.sdc`` and
+``constraints/shift.sdc``).
+
+The project's own scripts measure what the sign-off command does not:
+
+===============  ==============================
+script           measures
+===============  ==============================
+clock_tree       skew and insertion delay per domain, macro clock pins counted
+hold_buffers     hold buffer area against standard-cell area, by share
+idle ratio       idle to full-load standard-cell power, on the windows that the workload run prints
+Vt share         SLVT cells as a share of all cells
+scan shift       a shift simulation through every chain
+reset_check      four-state simulation in which no control output is unknown after reset
+floorplan check  utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers
+===============  ==============================
+
+The workload run of the testbench prints the design-side throughput
+(accepted requests per 1,000 clk_emu cycles with a request offered every
+cycle, at least 1,000), the largest read latency (at most 8), the backdoor
+accesses per 1,000 backdoor slots, and the idle and full-load windows for
+the power figures.
+
+Status
+------
+
+The cell count and the outline follow the first synthesis, and the figures
+of this plan that rest on them (standard-cell area with scan, outline,
+strip widths, band density, hold buffer shares) are to be filled in from
+it. RTL freeze has not been declared.
+
