@@ -1,0 +1,69 @@
+# Busia-BAE tile, one flat level. Implementation settings; the limits are in
+# the included file.
+include = "signoff/bae.limits.toml"
+design = "design.json"
+patience = 2
+
+# clk_core and clk_emu come from one PLL with aligned edges and are timed together
+related_clocks = [["clk_core", "clk_emu"]]
+
+[files]
+synth = "build/bae/1_synth.v"
+def = "build/bae/6_final.def"
+gds = "build/bae/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros with the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Scan chains and their ports are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# Crossings between clk_core and the asynchronous clk_host and clk_ring
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_emu_n", "rst_host_n", "rst_ring_n"]
+modes = ["func"]
+reason = "active-low resets, asynchronous at the pins, asserted at once and released through a two-stage synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_req_fifo.write_gray_q", "u_host.u_req_fifo.read_gray_q", "u_host.u_rsp_fifo.write_gray_q", "u_host.u_rsp_fifo.read_gray_q"]
+reason = "registered Gray-coded FIFO pointers between clk_host and clk_core, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q", "u_ring.acknowledge_q"]
+reason = "four-phase request and acknowledge of the descriptor access between clk_ring and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.event_toggle_q", "u_ring.u_event_sync.stage2_q"]
+reason = "error events cross from clk_core to clk_ring as toggles, and the ring side echoes each toggle back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write_q", "u_ring.desc_index_q", "u_ring.desc_data_q"]
+reason = "descriptor direction, index and data are held by the ring side from the request until the acknowledge, and the core side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_rdata_q"]
+reason = "descriptor read data is held by the core side from the acknowledge until the request falls, and the ring side loads it on the synchronized acknowledge"
