@@ -455,10 +455,11 @@ clock that it reaches.
      - ring node, core side of the descriptor handshake
      - 8 clk_ring cycles (80 ns)
 
-Reset takes effect at the ports no later than the third rising edge of the
-port's clock after the pin falls. From then until the logic behind the port
-is out of reset, the port takes no transfer: its ready is low and its valid
-outputs are low. A port may take transfers before that third edge, and
+Reset takes effect at the ports at the third rising edge of the port's
+clock after the pin falls, so that from the fourth edge on, until the logic
+behind the port is out of reset, the port takes no transfer: its ready is
+low and its valid outputs are low. A port may take transfers up to the
+third edge, and
 accesses taken in the 16 cycles before a reset that reaches them may or may
 not take effect. Every other stored word and every descriptor keep their
 values through any reset. In particular:
