@@ -125,16 +125,16 @@ Ports
      - 128
      - clk_host
      - response beat
-   * - ring_in_valid, ring_in_ready, ring_in_data[31:0]
-     - in, out, in
+   * - ring_in_valid, ring_in_ready, ring_in_header, ring_in_data[31:0]
+     - in, out, in, in
      -
      - clk_ring
-     - flits from the previous ring node
-   * - ring_out_valid, ring_out_ready, ring_out_data[31:0]
-     - out, in, out
+     - flits from the previous ring node; ring_in_header is high with a header flit
+   * - ring_out_valid, ring_out_ready, ring_out_header, ring_out_data[31:0]
+     - out, in, out, out
      -
      - clk_ring
-     - flits to the next ring node
+     - flits to the next ring node; ring_out_header is high with a header flit
    * - scan_mode
      - in
      - 1
@@ -315,7 +315,14 @@ Ring
 
 The ring carries 32-bit flits with a valid/ready handshake on every hop. A
 packet is exactly two flits, a header and a data flit, and the tile never
-interleaves the flits of two packets on ring_out.
+interleaves the flits of two packets on ring_out. The header flag travels
+with each flit (ring_in_header, ring_out_header), so that a node can find
+the start of a packet whatever its neighbours did before. A header flit
+always starts a new packet. A data flit that arrives with no packet open is
+dropped, and a header that arrives where a data flit was due ends the open
+packet: a packet being passed on then leaves with its header only, and a
+request for this tile is not answered. This happens only when a reset cuts
+a packet short, in this tile or in a neighbour.
 
 .. list-table:: Header flit
    :header-rows: 1
@@ -474,8 +481,10 @@ values through any reset. In particular:
   ring carry on.
 * rst_ring_n alone: the ring registers return to zero, ring_in_ready and
   ring_out_valid are low during the reset, and a descriptor access in
-  progress may or may not take effect. The design side and the backdoor
-  carry on.
+  progress may or may not take effect. Packets inside the tile are lost,
+  and a packet that the tile had half sent or half taken is dropped at the
+  next node or here, as described under Ring. The design side and the
+  backdoor carry on.
 
 After any reset that reaches the backdoor (rst_core_n or rst_host_n), both
 FIFOs and the burst engine are empty and the results of backdoor accesses

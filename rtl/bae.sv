@@ -34,9 +34,11 @@ module bae #(
   // register ring
   input  logic           ring_in_valid,
   output logic           ring_in_ready,
+  input  logic           ring_in_header,
   input  logic [31:0]    ring_in_data,
   output logic           ring_out_valid,
   input  logic           ring_out_ready,
+  output logic           ring_out_header,
   output logic [31:0]    ring_out_data,
 
   // test
@@ -277,9 +279,11 @@ module bae #(
     .ring_core_reset_n      (ring_core_reset_n),
     .ring_in_valid          (ring_in_valid),
     .ring_in_ready          (ring_in_ready),
+    .ring_in_header         (ring_in_header),
     .ring_in_data           (ring_in_data),
     .ring_out_valid         (ring_out_valid),
     .ring_out_ready         (ring_out_ready),
+    .ring_out_header        (ring_out_header),
     .ring_out_data          (ring_out_data),
     .desc_req_valid         (desc_req_valid),
     .desc_req_write         (desc_req_write),

@@ -1,7 +1,9 @@
 // Register ring node: passes two-flit packets on toward the next tile, answers
 // requests addressed to this tile, and holds the tile's registers. Flits enter
 // a two-entry buffer and leave through one output register, which stays with a
-// packet until both of its flits are out. Descriptor accesses cross into
+// packet until both of its flits are out. A header flit always starts a new
+// packet, so a packet cut short by a reset on either side is dropped and the
+// framing recovers at the next header. Descriptor accesses cross into
 // clk_core by a four-phase request and acknowledge with the data held stable,
 // and error events come back from clk_core as toggles.
 module bae_ring_node #(
@@ -15,9 +17,11 @@ module bae_ring_node #(
 
   input  logic        ring_in_valid,
   output logic        ring_in_ready,
+  input  logic        ring_in_header,
   input  logic [31:0] ring_in_data,
   output logic        ring_out_valid,
   input  logic        ring_out_ready,
+  output logic        ring_out_header,
   output logic [31:0] ring_out_data,
 
   output logic        desc_req_valid,
@@ -51,6 +55,8 @@ module bae_ring_node #(
   logic        in_ready_q;
   logic [31:0] in_head_q;
   logic [31:0] in_tail_q;
+  logic        in_head_header_q;
+  logic        in_tail_header_q;
   logic        in_accept;
   logic        in_pop;
   logic [1:0]  in_count_next;
@@ -72,14 +78,19 @@ module bae_ring_node #(
     if (!ring_reset_n) begin
       in_head_q <= '0;
       in_tail_q <= '0;
+      in_head_header_q <= 1'b0;
+      in_tail_header_q <= 1'b0;
     end else begin
       if (in_pop) begin
         in_head_q <= (in_count_q == 2'd2) ? in_tail_q : ring_in_data;
+        in_head_header_q <= (in_count_q == 2'd2) ? in_tail_header_q : ring_in_header;
       end else if (in_accept && in_count_q == 2'd0) begin
         in_head_q <= ring_in_data;
+        in_head_header_q <= ring_in_header;
       end
       if (in_accept && in_count_q == (in_pop ? 2'd2 : 2'd1)) begin
         in_tail_q <= ring_in_data;
+        in_tail_header_q <= ring_in_header;
       end
     end
   end
@@ -89,7 +100,7 @@ module bae_ring_node #(
   // packet decode
 
   logic       head_valid;
-  logic       head_is_data_q;
+  logic       head_is_header;
   logic [1:0] head_kind;
   logic [5:0] head_hops;
   logic       head_request;
@@ -101,14 +112,7 @@ module bae_ring_node #(
   assign head_request = (head_kind == KIND_READ) | (head_kind == KIND_WRITE);
   assign head_local = head_request & (head_hops == 6'd0);
 
-  // flit position within the packet
-  always_ff @(posedge clk_ring) begin
-    if (!ring_reset_n) begin
-      head_is_data_q <= 1'b0;
-    end else if (in_pop) begin
-      head_is_data_q <= ~head_is_data_q;
-    end
-  end
+  assign head_is_header = in_head_header_q;
 
   // output
 
@@ -120,6 +124,7 @@ module bae_ring_node #(
 
   out_owner_t  out_owner_q;
   logic        out_valid_q;
+  logic        out_header_q;
   logic [31:0] out_data_q;
   logic        out_free;
   logic        response_valid_q;
@@ -134,21 +139,33 @@ module bae_ring_node #(
   logic        send_response_data;
   logic        send_forward_header;
   logic        send_forward_data;
+  logic        drop_data;
+  logic        abandon_forward;
+  logic        abandon_local;
   logic [31:0] forward_header;
 
   assign out_free = ~out_valid_q | ring_out_ready;
 
-  assign take_local_header = head_valid & ~head_is_data_q & head_local & ~local_pending_q & ~response_valid_q;
-  assign take_local_data = head_valid & head_is_data_q & local_pending_q;
+  assign take_local_header = head_valid & head_is_header & head_local & ~local_pending_q & ~response_valid_q
+                           & (out_owner_q != OUT_FORWARD);
+  assign take_local_data = head_valid & ~head_is_header & local_pending_q;
 
   // Own responses go first at a packet boundary.
   assign send_response_header = out_free & (out_owner_q == OUT_IDLE) & response_valid_q;
   assign send_response_data = out_free & (out_owner_q == OUT_RESPONSE);
   assign send_forward_header = out_free & (out_owner_q == OUT_IDLE) & ~response_valid_q
-                             & head_valid & ~head_is_data_q & ~head_local;
-  assign send_forward_data = out_free & (out_owner_q == OUT_FORWARD) & head_valid & head_is_data_q;
+                             & head_valid & head_is_header & ~head_local & ~local_pending_q;
+  assign send_forward_data = out_free & (out_owner_q == OUT_FORWARD) & head_valid & ~head_is_header;
 
-  assign in_pop = take_local_header | take_local_data | send_forward_header | send_forward_data;
+  // Packets cut short by a reset upstream or here
+  // A data flit with no open packet is dropped. A header that arrives where a
+  // data flit was due closes the open packet: a forwarded one ends after its
+  // header, which the next node drops in turn, and a local one is not answered.
+  assign drop_data = head_valid & ~head_is_header & ~local_pending_q & (out_owner_q != OUT_FORWARD);
+  assign abandon_forward = head_valid & head_is_header & (out_owner_q == OUT_FORWARD);
+  assign abandon_local = head_valid & head_is_header & local_pending_q;
+
+  assign in_pop = take_local_header | take_local_data | send_forward_header | send_forward_data | drop_data;
 
   assign forward_header = head_request ? {in_head_q[31:30], head_hops - 6'd1, in_head_q[23:0]} : in_head_q;
 
@@ -156,29 +173,40 @@ module bae_ring_node #(
     if (!ring_reset_n) begin
       out_owner_q <= OUT_IDLE;
       out_valid_q <= 1'b0;
+      out_header_q <= 1'b0;
       out_data_q <= '0;
     end else if (send_response_header) begin
       out_owner_q <= OUT_RESPONSE;
       out_valid_q <= 1'b1;
+      out_header_q <= 1'b1;
       out_data_q <= response_header_q;
     end else if (send_response_data) begin
       out_owner_q <= OUT_IDLE;
       out_valid_q <= 1'b1;
+      out_header_q <= 1'b0;
       out_data_q <= response_data_q;
     end else if (send_forward_header) begin
       out_owner_q <= OUT_FORWARD;
       out_valid_q <= 1'b1;
+      out_header_q <= 1'b1;
       out_data_q <= forward_header;
     end else if (send_forward_data) begin
       out_owner_q <= OUT_IDLE;
       out_valid_q <= 1'b1;
+      out_header_q <= 1'b0;
       out_data_q <= in_head_q;
-    end else if (ring_out_ready) begin
-      out_valid_q <= 1'b0;
+    end else begin
+      if (abandon_forward) begin
+        out_owner_q <= OUT_IDLE;
+      end
+      if (ring_out_ready) begin
+        out_valid_q <= 1'b0;
+      end
     end
   end
 
   assign ring_out_valid = out_valid_q;
+  assign ring_out_header = out_header_q;
   assign ring_out_data = out_data_q;
 
   // registers
@@ -255,7 +283,7 @@ module bae_ring_node #(
       local_pending_q <= 1'b1;
       local_write_q <= head_kind == KIND_WRITE;
       local_address_q <= in_head_q[15:0];
-    end else if (take_local_data) begin
+    end else if (take_local_data || abandon_local) begin
       local_pending_q <= 1'b0;
     end
   end
