@@ -7,9 +7,11 @@ module bae_ring_agent (
   input  logic        rst_ring_n,
   output logic        ring_in_valid,
   input  logic        ring_in_ready,
+  output logic        ring_in_header,
   output logic [31:0] ring_in_data,
   input  logic        ring_out_valid,
   output logic        ring_out_ready,
+  input  logic        ring_out_header,
   input  logic [31:0] ring_out_data
 );
   import bae_model_pkg::*;
@@ -24,6 +26,7 @@ module bae_ring_agent (
     logic [31:0] out_header;
     logic [31:0] out_data;
     bit expect_error;
+    bit header_only;
     bit sent;
     bit maybe_lost;
     bit done;
@@ -45,6 +48,7 @@ module bae_ring_agent (
   bit checks_on = 1'b1;
   bit idle_junk = 1'b1;
   bit trace = 1'b0;
+  bit hold_data = 1'b0;
   int effect_edge = 4;
 
   packet_t packets [int];
@@ -56,6 +60,9 @@ module bae_ring_agent (
   int error_count = 0;
   longint transit_passed = 0;
   longint own_answered = 0;
+  longint headers_passed = 0;
+  longint dropped_in = 0;
+  longint dropped_out = 0;
 
   logic ring_low_previous = 1'b0;
   logic core_low_previous = 1'b0;
@@ -63,7 +70,9 @@ module bae_ring_agent (
   logic valid_previous = 1'b0;
   logic ready_previous = 1'b0;
   logic [31:0] data_previous = '0;
+  logic flag_previous = 1'b0;
   bit header_held = 1'b0;
+  bit header_cut = 1'b0;
   logic [31:0] header_received = '0;
   bit mid_packet = 1'b0;
 
@@ -71,6 +80,7 @@ module bae_ring_agent (
     if (!$value$plusargs("reset_effect_edge=%d", effect_edge)) effect_edge = 4;
     trace = $test$plusargs("trace");
     ring_in_valid = 1'b0;
+    ring_in_header = 1'b0;
     ring_in_data = '0;
     ring_out_ready = 1'b0;
   end
@@ -89,39 +99,70 @@ module bae_ring_agent (
     return flits.size() == 0 && transit_expected.size() == 0 && own_expected.size() == 0 && !ring_in_valid;
   endfunction
 
-  function automatic int send_packet(bit own, logic [31:0] header, logic [31:0] data);
+  function automatic packet_t new_packet(bit own, logic [31:0] header, logic [31:0] data);
     packet_t packet;
-    flit_t flit;
     packet.id = next_id++;
     packet.own = own;
     packet.header = header;
     packet.data = data;
+    packet.out_header = header;
+    packet.out_data = data;
     packet.expect_error = 1'b0;
+    packet.header_only = 1'b0;
     packet.sent = 1'b0;
     packet.maybe_lost = 1'b0;
     packet.done = 1'b0;
     packet.lost = 1'b0;
     packet.response_data = '0;
     packet.response_error = 1'b0;
+    return packet;
+  endfunction
+
+  function automatic void push_flit(int id, bit header, logic [31:0] data);
+    flit_t flit;
+    flit.id = id;
+    flit.header = header;
+    flit.data = data;
+    flits.push_back(flit);
+  endfunction
+
+  function automatic int send_packet(bit own, logic [31:0] header, logic [31:0] data, bit header_only = 1'b0);
+    packet_t packet;
+    packet = new_packet(own, header, data);
+    packet.header_only = header_only;
     if (own) begin
       packet.expect_error = !register_address(header[15:0]);
       packet.out_header = ring_header(KIND_RESPONSE, 6'd0, packet.expect_error, header[15:0]);
       packet.out_data = '0;
-      own_expected.push_back(packet.id);
+      // A request ended by the next header is never answered
+      if (header_only) begin
+        packet.lost = 1'b1;
+        packet.done = 1'b1;
+      end else begin
+        own_expected.push_back(packet.id);
+      end
     end else begin
-      packet.out_header = header;
       if (header[31:30] == KIND_READ || header[31:30] == KIND_WRITE) packet.out_header[29:24] = header[29:24] - 6'd1;
-      packet.out_data = data;
       transit_expected.push_back(packet.id);
     end
     packets[packet.id] = packet;
-    flit.id = packet.id;
-    flit.header = 1'b1;
-    flit.data = header;
-    flits.push_back(flit);
-    flit.header = 1'b0;
-    flit.data = data;
-    flits.push_back(flit);
+    push_flit(packet.id, 1'b1, header);
+    if (!header_only) push_flit(packet.id, 1'b0, data);
+    return packet.id;
+  endfunction
+
+  // Flits as a neighbour sends them after its own reset cut a packet short
+  function automatic int send_header_only(bit own, logic [31:0] header);
+    return send_packet(own, header, '0, 1'b1);
+  endfunction
+
+  function automatic int send_stray_data(logic [31:0] data);
+    packet_t packet;
+    packet = new_packet(1'b0, '0, data);
+    packet.lost = 1'b1;
+    packet.done = 1'b1;
+    packets[packet.id] = packet;
+    push_flit(packet.id, 1'b0, data);
     return packet.id;
   endfunction
 
@@ -138,15 +179,17 @@ module bae_ring_agent (
 
   // Matching of packets that leave the tile
 
-  function automatic bit packet_matches(int id, logic [31:0] header, logic [31:0] data);
+  function automatic bit packet_matches(int id, logic [31:0] header, logic [31:0] data, bit header_only);
+    if (packets[id].header_only != header_only) return 1'b0;
+    if (header_only) return header === packets[id].out_header;
     if (!packets[id].own) return header === packets[id].out_header && data === packets[id].out_data;
     return {header[31:17], header[15:0]} === {packets[id].out_header[31:17], packets[id].out_header[15:0]};
   endfunction
 
   // The oldest expected packet that matches; older ones must have been allowed to be lost
-  function automatic int find_match(int expected [$], logic [31:0] header, logic [31:0] data);
+  function automatic int find_match(int expected [$], logic [31:0] header, logic [31:0] data, bit header_only);
     foreach (expected[e]) begin
-      if (packet_matches(expected[e], header, data)) return e;
+      if (packet_matches(expected[e], header, data, header_only)) return e;
       if (!packets[expected[e]].maybe_lost) return -1;
     end
     return -1;
@@ -162,18 +205,26 @@ module bae_ring_agent (
       fail($sformatf("write response to register %h carries %h", packets[id].header[15:0], data));
   endfunction
 
-  function automatic void packet_out(logic [31:0] header, logic [31:0] data);
+  function automatic void packet_out(logic [31:0] header, logic [31:0] data, bit header_only);
     int position;
-    if (trace) $display("%t trace ring out %h %h", $realtime, header, data);
-    position = find_match(transit_expected, header, data);
+    if (trace) begin
+      if (header_only) $display("%t trace ring out %h alone", $realtime, header);
+      else $display("%t trace ring out %h %h", $realtime, header, data);
+    end
+    position = find_match(transit_expected, header, data, header_only);
     if (position >= 0) begin
       for (int k = 0; k < position; k++) lose(transit_expected[k]);
       complete(transit_expected[position], header, data);
       for (int k = 0; k <= position; k++) void'(transit_expected.pop_front());
-      transit_passed++;
+      if (header_only) headers_passed++;
+      else transit_passed++;
       return;
     end
-    position = find_match(own_expected, header, data);
+    if (header_only) begin
+      fail($sformatf("header %h on ring_out was followed by another header", header));
+      return;
+    end
+    position = find_match(own_expected, header, data, header_only);
     if (position >= 0) begin
       for (int k = 0; k < position; k++) lose(own_expected[k]);
       complete(own_expected[position], header, data);
@@ -194,7 +245,6 @@ module bae_ring_agent (
   function automatic void ring_reset_falls();
     foreach (transit_expected[e]) if (packets[transit_expected[e]].sent) packets[transit_expected[e]].maybe_lost = 1'b1;
     foreach (own_expected[e]) if (packets[own_expected[e]].sent) packets[own_expected[e]].maybe_lost = 1'b1;
-    header_held = 1'b0;
   endfunction
 
   function automatic void drop_lost(ref int expected [$]);
@@ -206,16 +256,58 @@ module bae_ring_agent (
     expected = kept;
   endfunction
 
-  function automatic void ring_reset_ends();
-    drop_lost(transit_expected);
-    drop_lost(own_expected);
-    model.clear_errors(5'h1f);
-  endfunction
-
   function automatic void forget(ref int expected [$], input int id);
     int kept [$];
     foreach (expected[e]) if (expected[e] != id) kept.push_back(expected[e]);
     expected = kept;
+  endfunction
+
+  // The neighbours are not reset with the tile. The node before it still owes the data flit of a packet whose
+  // header the tile took before its reset, and sends it after the release, so the tile must drop that flit.
+  // A header that the tile sent without its data is dropped by the node after it at the next header.
+  function automatic void ring_reset_ends();
+    drop_lost(transit_expected);
+    drop_lost(own_expected);
+    if (mid_packet && flits.size() > 0 && !flits[0].header && !packets[flits[0].id].lost) begin
+      int id;
+      id = flits[0].id;
+      if (trace) $display("%t trace ring packet %h cut by the reset, its data flit is due", $realtime,
+                          packets[id].header);
+      forget(transit_expected, id);
+      forget(own_expected, id);
+      packets[id].lost = 1'b1;
+      packets[id].done = 1'b1;
+      dropped_in++;
+    end
+    header_cut = header_held;
+    model.clear_errors(5'h1f);
+  endfunction
+
+  // Flits taken from ring_out, checked as the next node would frame them
+  function automatic void flit_out(logic flag, logic [31:0] data);
+    if (flag !== 1'b0 && flag !== 1'b1) begin
+      fail("ring_out_header is unknown");
+    end else if (flag) begin
+      if (header_held && header_cut) begin
+        if (trace) $display("%t trace ring out %h dropped, cut by the reset", $realtime, header_received);
+        dropped_out++;
+      end else if (header_held) begin
+        packet_out(header_received, '0, 1'b1);
+      end
+      header_received = data;
+      header_held = 1'b1;
+      header_cut = 1'b0;
+    end else if (!header_held) begin
+      fail($sformatf("data flit %h on ring_out with no header before it", data));
+    end else if (header_cut) begin
+      fail($sformatf("data flit %h on ring_out after a ring reset, completing header %h from before it", data,
+                     header_received));
+      header_held = 1'b0;
+      header_cut = 1'b0;
+    end else begin
+      header_held = 1'b0;
+      packet_out(header_received, data, 1'b0);
+    end
   endfunction
 
   // Sample at the edge
@@ -225,6 +317,7 @@ module bae_ring_agent (
     logic core_low;
     logic in_ready;
     logic out_valid;
+    logic out_flag;
     logic [31:0] out_data;
     bit in_reset_window;
     cycle++;
@@ -232,6 +325,7 @@ module bae_ring_agent (
     core_low = (rst_core_n !== 1'b1);
     in_ready = ring_in_ready;
     out_valid = ring_out_valid;
+    out_flag = ring_out_header;
     out_data = ring_out_data;
 
     if (ring_low && !ring_low_previous) begin
@@ -252,16 +346,9 @@ module bae_ring_agent (
       if (valid_previous === 1'b1 && ready_previous === 1'b0 && !ring_low && !ring_low_previous) begin
         if (out_valid !== 1'b1) fail("ring_out_valid withdrawn before the transfer");
         else if (out_data !== data_previous) fail("ring_out_data changed before the transfer");
+        else if (out_flag !== flag_previous) fail("ring_out_header changed before the transfer");
       end
-      if (out_valid === 1'b1 && ring_out_ready === 1'b1) begin
-        if (!header_held) begin
-          header_received = out_data;
-          header_held = 1'b1;
-        end else begin
-          header_held = 1'b0;
-          packet_out(header_received, out_data);
-        end
-      end
+      if (out_valid === 1'b1 && ring_out_ready === 1'b1) flit_out(out_flag, out_data);
     end
 
     if (!ring_low && ring_low_previous) ring_reset_ends();
@@ -272,45 +359,39 @@ module bae_ring_agent (
       flit = flits.pop_front();
       if (trace) $display("%t trace ring in %s %h", $realtime, flit.header ? "header" : "data", flit.data);
       mid_packet = flit.header;
-      if (!flit.header) packets[flit.id].sent = 1'b1;
-      if (!flit.header && ring_low) packets[flit.id].maybe_lost = 1'b1;
+      if (!flit.header || packets[flit.id].header_only) begin
+        packets[flit.id].sent = 1'b1;
+        if (ring_low) packets[flit.id].maybe_lost = 1'b1;
+      end
     end
 
     valid_previous = out_valid;
     ready_previous = ring_out_ready;
     data_previous = out_data;
+    flag_previous = out_flag;
     ring_low_previous = ring_low;
     core_low_previous = core_low;
 
     #(DRIVE_DELAY);
-    drive(in_ready === 1'b1, ring_low);
+    drive(in_ready === 1'b1);
   end
 
   // Drive after the edge
 
-  task automatic drive(bit ready_now, bit ring_low);
+  // The node before the tile is not reset with it, so a flit on offer stays on offer through the tile's reset
+  task automatic drive(bit ready_now);
     bit holding;
     holding = ring_in_valid === 1'b1 && !ready_now;
-    // A packet cut after its header is dropped, because the tile forgets the header in its reset
-    if (ring_low && mid_packet && flits.size() > 0 && !flits[0].header) begin
-      int id;
-      id = flits[0].id;
-      void'(flits.pop_front());
-      mid_packet = 1'b0;
-      holding = 1'b0;
-      forget(transit_expected, id);
-      forget(own_expected, id);
-      packets[id].lost = 1'b1;
-      packets[id].done = 1'b1;
-    end
     ring_out_ready = ($urandom_range(99) < ready_percent);
     if (holding) return;
     if (flits.size() == 0 && transit_percent > 0 && $urandom_range(99) < transit_percent) void'(random_transit());
-    if (flits.size() > 0 && (mid_packet || $urandom_range(99) >= gap_percent)) begin
+    if (flits.size() > 0 && !(mid_packet && hold_data) && (mid_packet || $urandom_range(99) >= gap_percent)) begin
       ring_in_valid = 1'b1;
+      ring_in_header = flits[0].header;
       ring_in_data = flits[0].data;
     end else begin
       ring_in_valid = 1'b0;
+      ring_in_header = idle_junk ? 1'($urandom) : 1'b0;
       ring_in_data = idle_junk ? $urandom : '0;
     end
   endtask

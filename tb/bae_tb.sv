@@ -45,9 +45,11 @@ module bae_tb;
 
   logic         ring_in_valid;
   logic         ring_in_ready;
+  logic         ring_in_header;
   logic [31:0]  ring_in_data;
   logic         ring_out_valid;
   logic         ring_out_ready;
+  logic         ring_out_header;
   logic [31:0]  ring_out_data;
 
   logic         scan_mode = 1'b0;
@@ -113,9 +115,11 @@ module bae_tb;
     .host_rsp_data    (host_rsp_data),
     .ring_in_valid    (ring_in_valid),
     .ring_in_ready    (ring_in_ready),
+    .ring_in_header   (ring_in_header),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_ready   (ring_out_ready),
+    .ring_out_header  (ring_out_header),
     .ring_out_data    (ring_out_data),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
@@ -152,15 +156,17 @@ module bae_tb;
   );
 
   bae_ring_agent u_ring (
-    .clk_ring       (clk_ring),
-    .rst_core_n     (rst_core_n),
-    .rst_ring_n     (rst_ring_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_ready  (ring_in_ready),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_ready (ring_out_ready),
-    .ring_out_data  (ring_out_data)
+    .clk_ring        (clk_ring),
+    .rst_core_n      (rst_core_n),
+    .rst_ring_n      (rst_ring_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_ready   (ring_in_ready),
+    .ring_in_header  (ring_in_header),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_ready  (ring_out_ready),
+    .ring_out_header (ring_out_header),
+    .ring_out_data   (ring_out_data)
   );
 
   // Errors and the end of a run
@@ -1329,6 +1335,11 @@ module bae_tb;
     logic [63:0] prior;
     logic [63:0] after;
     logic [31:0] value;
+    int cut_id;
+    int whole_id;
+    longint dropped_before;
+    longint answered_before;
+    longint headers_before;
 
     standard_plan();
     fill_storage();
@@ -1361,6 +1372,49 @@ module bae_tb;
     check_register_reset_values();
     run_for(300ns);
     quiesce();
+
+    // Header taken, then the ring reset, then the data flit and a whole request. The data flit looks like a
+    // write header, so that a node which ignored the header flag would answer it.
+    dropped_before = u_ring.dropped_in;
+    answered_before = u_ring.own_answered;
+    u_ring.hold_data = 1'b1;
+    cut_id = u_ring.post_write(REG_DESC_INDEX, ring_header(KIND_WRITE, 6'd0, 1'b0, REG_DESC_DATA_LOW));
+    do begin
+      @(posedge clk_ring);
+      #1;
+    end while (!(u_ring.mid_packet && u_ring.flits.size() == 1));
+    minimum_resets(RESET_RING);
+    recover(RESET_RING);
+    u_ring.hold_data = 1'b0;
+    whole_id = u_ring.post_read(REG_DESC_DATA_HIGH);
+    u_ring.wait_packet(whole_id);
+    u_ring.wait_idle();
+    if (u_ring.dropped_in != dropped_before + 1 || !u_ring.packets[cut_id].lost)
+      fail("no request was cut between its header and its data flit");
+    if (u_ring.packets[whole_id].lost || u_ring.packets[whole_id].response_data !== '0)
+      fail($sformatf("DESC_DATA_HIGH reads %h after the cut request", u_ring.packets[whole_id].response_data));
+    if (u_ring.own_answered != answered_before + 1)
+      fail($sformatf("%0d responses to the cut and the whole request", u_ring.own_answered - answered_before));
+    u_ring.read_register(REG_DESC_INDEX, value);
+    if (value !== '0) fail($sformatf("DESC_INDEX reads %h after the cut request", value));
+    u_ring.read_register(REG_DESC_DATA_LOW, value);
+    if (value !== '0) fail($sformatf("DESC_DATA_LOW reads %h after the cut request", value));
+
+    // Packets that a reset of the node before the tile cut short
+    headers_before = u_ring.headers_passed;
+    answered_before = u_ring.own_answered;
+    void'(u_ring.send_header_only(1'b0, ring_header(KIND_WRITE, 6'd5, 1'b0, 16'h0104)));
+    void'(u_ring.send_header_only(1'b1, ring_header(KIND_READ, 6'd0, 1'b0, REG_CONFIG)));
+    void'(u_ring.send_packet(1'b0, ring_header(KIND_RESPONSE, 6'd0, 1'b0, REG_ERROR), 32'h0000_0003));
+    void'(u_ring.send_stray_data(ring_header(KIND_READ, 6'd0, 1'b0, REG_ERROR)));
+    void'(u_ring.send_stray_data(ring_header(KIND_WRITE, 6'd0, 1'b0, REG_DESC_INDEX)));
+    u_ring.read_register(REG_DESC_INDEX, value);
+    if (value !== '0) fail($sformatf("DESC_INDEX reads %h after stray data flits", value));
+    u_ring.wait_idle();
+    if (u_ring.headers_passed != headers_before + 1) fail("the transit header sent alone did not leave alone");
+    if (u_ring.own_answered != answered_before + 1)
+      fail($sformatf("%0d responses to a cut request and a whole one", u_ring.own_answered - answered_before));
+
     check_storage("after ring resets");
     check_errors("after ring resets");
   endtask

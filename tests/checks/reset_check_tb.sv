@@ -109,8 +109,10 @@ module reset_scenario #(
   logic [127:0]   host_rsp_data;
   logic           ring_in_valid = 1'b0;
   logic           ring_in_ready;
+  logic           ring_in_header = 1'b0;
   logic [31:0]    ring_in_data = '0;
   logic           ring_out_valid;
+  logic           ring_out_header;
   logic [31:0]    ring_out_data;
   logic [15:0]    scan_out;
 
@@ -147,9 +149,11 @@ module reset_scenario #(
     .host_rsp_data    (host_rsp_data),
     .ring_in_valid    (ring_in_valid),
     .ring_in_ready    (ring_in_ready),
+    .ring_in_header   (ring_in_header),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_ready   (1'b1),
+    .ring_out_header  (ring_out_header),
     .ring_out_data    (ring_out_data),
     .scan_mode        (1'b0),
     .scan_en          (1'b0),
@@ -240,11 +244,15 @@ module reset_scenario #(
     #(LAST_RELEASE + 200.0);
     @(posedge clk_ring);
     ring_in_valid <= 1'b1;
+    ring_in_header <= 1'b1;
     ring_in_data <= 32'h0;
     do @(posedge clk_ring); while (ring_in_ready !== 1'b1 && $realtime < WATCH_END);
+    ring_in_header <= 1'b0;
     do @(posedge clk_ring); while (ring_in_ready !== 1'b1 && $realtime < WATCH_END);
     ring_in_valid <= 1'b0;
-    do @(posedge clk_ring); while (!(ring_out_valid === 1'b1 && ring_out_data[31:30] === 2'd2) && $realtime < WATCH_END);
+    do @(posedge clk_ring);
+    while (!(ring_out_valid === 1'b1 && ring_out_header === 1'b1 && ring_out_data[31:30] === 2'd2)
+           && $realtime < WATCH_END);
     ring_answered = $realtime < WATCH_END;
   end
 

@@ -17,6 +17,7 @@ module scan_shift_tb;
   logic [127:0]   host_rsp_data;
   logic           ring_in_ready;
   logic           ring_out_valid;
+  logic           ring_out_header;
   logic [31:0]    ring_out_data;
 
   int             cycles;
@@ -53,9 +54,11 @@ module scan_shift_tb;
     .host_rsp_data    (host_rsp_data),
     .ring_in_valid    (1'b0),
     .ring_in_ready    (ring_in_ready),
+    .ring_in_header   (1'b0),
     .ring_in_data     (32'd0),
     .ring_out_valid   (ring_out_valid),
     .ring_out_ready   (1'b0),
+    .ring_out_header  (ring_out_header),
     .ring_out_data    (ring_out_data),
     .scan_mode        (1'b1),
     .scan_en          (1'b1),

@@ -33,9 +33,11 @@ module core_smoke_tb;
 
   logic           ring_in_valid = 1'b0;
   logic           ring_in_ready;
+  logic           ring_in_header = 1'b0;
   logic [31:0]    ring_in_data = '0;
   logic           ring_out_valid;
   logic           ring_out_ready = 1'b1;
+  logic           ring_out_header;
   logic [31:0]    ring_out_data;
 
   logic [15:0]    scan_out;
@@ -89,9 +91,11 @@ module core_smoke_tb;
     .host_rsp_data    (host_rsp_data),
     .ring_in_valid    (ring_in_valid),
     .ring_in_ready    (ring_in_ready),
+    .ring_in_header   (ring_in_header),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_ready   (ring_out_ready),
+    .ring_out_header  (ring_out_header),
     .ring_out_data    (ring_out_data),
     .scan_mode        (1'b0),
     .scan_en          (1'b0),
@@ -131,28 +135,34 @@ module core_smoke_tb;
 
   always @(posedge clk_ring) begin
     if (ring_out_valid && ring_out_ready) begin
+      if (ring_out_header !== (ring_received.size() == 0)) begin
+        $error("ring_out_header %b on flit %0d of a response", ring_out_header, ring_received.size());
+        errors++;
+      end
       ring_received.push_back(ring_out_data);
     end
   end
 
   // Handshakes are driven and sampled at the falling edge, where the ready
   // registers already show their value for the next rising edge.
-  task automatic ring_flit(input logic [31:0] flit);
+  task automatic ring_flit(input logic header, input logic [31:0] flit);
     logic taken;
     @(negedge clk_ring);
     ring_in_valid = 1'b1;
+    ring_in_header = header;
     ring_in_data = flit;
     do begin
       taken = ring_in_ready;
       @(negedge clk_ring);
     end while (taken !== 1'b1);
     ring_in_valid = 1'b0;
+    ring_in_header = 1'b0;
   endtask
 
   task automatic ring_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] result);
-    ring_flit({write ? 2'd1 : 2'd0, 6'd0, 8'd0, address});
-    ring_flit(data);
+    ring_flit(1'b1, {write ? 2'd1 : 2'd0, 6'd0, 8'd0, address});
+    ring_flit(1'b0, data);
     while (ring_received.size() < 2) begin
       @(posedge clk_ring);
     end

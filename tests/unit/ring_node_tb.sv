@@ -18,9 +18,11 @@ module ring_node_tb;
   logic        ring_core_reset_n;
   logic        ring_in_valid = 1'b0;
   logic        ring_in_ready;
+  logic        ring_in_header = 1'b0;
   logic [31:0] ring_in_data = '0;
   logic        ring_out_valid;
   logic        ring_out_ready = 1'b0;
+  logic        ring_out_header;
   logic [31:0] ring_out_data;
   logic        desc_req_valid;
   logic        desc_req_write;
@@ -61,9 +63,11 @@ module ring_node_tb;
     .ring_core_reset_n      (ring_core_reset_n),
     .ring_in_valid          (ring_in_valid),
     .ring_in_ready          (ring_in_ready),
+    .ring_in_header         (ring_in_header),
     .ring_in_data           (ring_in_data),
     .ring_out_valid         (ring_out_valid),
     .ring_out_ready         (ring_out_ready),
+    .ring_out_header        (ring_out_header),
     .ring_out_data          (ring_out_data),
     .desc_req_valid         (desc_req_valid),
     .desc_req_write         (desc_req_write),
@@ -126,16 +130,38 @@ module ring_node_tb;
 
   // ring model
 
-  logic [31:0] send_queue[$];
+  // Flits to send carry the header flag in bit 32
+  logic [32:0] send_queue[$];
   logic [31:0] transit_queue[$];
+  bit          transit_alone[$];
   logic [31:0] local_queue[$];
   bit          send_fire = 1'b0;
   bit          out_backpressure = 1'b1;
   bit          out_second = 1'b0;
+  bit          out_cut = 1'b0;
   logic [31:0] out_header;
   longint      ring_cycle = 0;
   longint      last_out_cycle = 0;
   bit          ring_in_reset = 1'b0;
+
+  task automatic packet_out(input logic [31:0] head, input logic [31:0] data, input bit alone);
+    // own responses carry register addresses, transit packets addresses from 0x8000
+    if (!alone && head[31:30] == 2'd2 && head[15] == 1'b0) begin
+      local_queue.push_back(head);
+      local_queue.push_back(data);
+    end else if (transit_queue.size() < 2) begin
+      if (alone) fail($sformatf("unexpected header %h alone", head));
+      else fail($sformatf("unexpected packet %h %h", head, data));
+    end else begin
+      if (alone != transit_alone[0] || head !== transit_queue[0] || (!alone && data !== transit_queue[1])) begin
+        fail($sformatf("packet %h %h%s, expected %h %h%s", head, data, alone ? " alone" : "",
+                       transit_queue[0], transit_queue[1], transit_alone[0] ? " alone" : ""));
+      end
+      void'(transit_queue.pop_front());
+      void'(transit_queue.pop_front());
+      void'(transit_alone.pop_front());
+    end
+  endtask
 
   always @(negedge clk_ring) begin
     ring_cycle++;
@@ -143,7 +169,8 @@ module ring_node_tb;
       void'(send_queue.pop_front());
     end
     ring_in_valid = send_queue.size() != 0;
-    ring_in_data = ring_in_valid ? send_queue[0] : '0;
+    ring_in_header = ring_in_valid ? send_queue[0][32] : 1'b0;
+    ring_in_data = ring_in_valid ? send_queue[0][31:0] : '0;
     send_fire = ring_in_valid & ring_in_ready;
 
     if (!ring_reset_n && ring_in_reset && (ring_in_ready || ring_out_valid)) begin
@@ -151,28 +178,30 @@ module ring_node_tb;
     end
     ring_in_reset = !ring_reset_n;
 
+    // A header that the node sent before its reset is dropped at the next header
+    if (!ring_reset_n && out_second) begin
+      out_cut = 1'b1;
+    end
+
     ring_out_ready = !out_backpressure || ($urandom_range(2) != 0);
     if (ring_out_valid && ring_out_ready) begin
       last_out_cycle = ring_cycle;
-      if (!out_second) begin
+      if (ring_out_header === 1'b1) begin
+        if (out_second && !out_cut) begin
+          packet_out(out_header, '0, 1'b1);
+        end
         out_header = ring_out_data;
         out_second = 1'b1;
+        out_cut = 1'b0;
+      end else if (ring_out_header !== 1'b0) begin
+        fail("ring_out_header is unknown");
+      end else if (!out_second || out_cut) begin
+        fail($sformatf("data flit %h with no header open", ring_out_data));
+        out_second = 1'b0;
+        out_cut = 1'b0;
       end else begin
         out_second = 1'b0;
-        // own responses carry register addresses, transit packets addresses from 0x8000
-        if (out_header[31:30] == 2'd2 && out_header[15] == 1'b0) begin
-          local_queue.push_back(out_header);
-          local_queue.push_back(ring_out_data);
-        end else if (transit_queue.size() < 2) begin
-          fail($sformatf("unexpected packet %h %h", out_header, ring_out_data));
-        end else begin
-          if (out_header !== transit_queue[0] || ring_out_data !== transit_queue[1]) begin
-            fail($sformatf("packet %h %h, expected %h %h", out_header, ring_out_data,
-                           transit_queue[0], transit_queue[1]));
-          end
-          void'(transit_queue.pop_front());
-          void'(transit_queue.pop_front());
-        end
+        packet_out(out_header, ring_out_data, 1'b0);
       end
     end
   end
@@ -183,11 +212,26 @@ module ring_node_tb;
 
   // A packet for a later node, and what the next node must see.
   function automatic void transit(input int kind, input int hops, input int address, input logic [31:0] data);
-    send_queue.push_back(header(kind, hops, 0, address));
-    send_queue.push_back(data);
+    send_queue.push_back({1'b1, header(kind, hops, 0, address)});
+    send_queue.push_back({1'b0, data});
     transit_queue.push_back(header(kind, (kind < 2) ? hops - 1 : hops, 0, address));
     transit_queue.push_back(data);
+    transit_alone.push_back(1'b0);
   endfunction
+
+  // A header whose data flit the previous node never sent; it leaves alone
+  function automatic void transit_header(input int kind, input int hops, input int address);
+    send_queue.push_back({1'b1, header(kind, hops, 0, address)});
+    transit_queue.push_back(header(kind, (kind < 2) ? hops - 1 : hops, 0, address));
+    transit_queue.push_back('0);
+    transit_alone.push_back(1'b1);
+  endfunction
+
+  task automatic wait_sent();
+    while (send_queue.size() != 0) begin
+      @(negedge clk_ring);
+    end
+  endtask
 
   task automatic wait_transit();
     int guard = 0;
@@ -198,6 +242,7 @@ module ring_node_tb;
     if (guard >= 2000) begin
       fail("transit packets lost");
       transit_queue.delete();
+      transit_alone.delete();
       send_queue.delete();
     end
   endtask
@@ -205,8 +250,8 @@ module ring_node_tb;
   task automatic access(input bit write, input int address, input logic [31:0] data,
                         output logic [31:0] value, output bit error);
     int guard = 0;
-    send_queue.push_back(header(write ? 1 : 0, 0, 0, address));
-    send_queue.push_back(data);
+    send_queue.push_back({1'b1, header(write ? 1 : 0, 0, 0, address)});
+    send_queue.push_back({1'b0, data});
     while (local_queue.size() < 2 && guard < 2000) begin
       @(negedge clk_ring);
       guard++;
@@ -423,6 +468,25 @@ module ring_node_tb;
     expect_read('h04, 32'd0, "DESC_INDEX after ring reset");
     expect_read('h14, 32'd0, "ERROR after ring reset");
     descriptor_write(22, descriptor(8, 100, 1, 0, 0), 1'b0);
+
+    // request header, ring reset, then its data flit: the flit is dropped, the whole request after it answered
+    send_queue.push_back({1'b1, header(1, 0, 0, 'h04)});
+    wait_sent();
+    rst_ring_n = 1'b0;
+    #80;
+    rst_ring_n = 1'b1;
+    send_queue.push_back({1'b0, header(1, 0, 0, 'h08)});
+    expect_read('h0C, 32'd0, "DESC_DATA_HIGH after a request cut by the reset");
+    expect_read('h04, 32'd0, "DESC_INDEX after a request cut by the reset");
+    expect_read('h08, 32'd0, "DESC_DATA_LOW after a request cut by the reset");
+
+    // packets cut short by a reset of the previous node
+    transit_header(1, 3, 'h8040);
+    send_queue.push_back({1'b1, header(0, 0, 0, 'h00)});
+    transit(2, 0, 'h8044, 32'h0000_0007);
+    send_queue.push_back({1'b0, header(0, 0, 0, 'h14)});
+    wait_transit();
+    expect_read('h04, 32'd0, "DESC_INDEX after cut packets");
 
     // full rate with no back-pressure
     out_backpressure = 1'b0;
