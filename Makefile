@@ -1,0 +1,94 @@
+DESIGN := bae
+SLICES ?= 4
+THREADS ?= 6
+
+BUILD := build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC ?= constraints/func.sdc
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+
+export DESIGN SLICES THREADS PLATFORM_DIR SDC
+export RESULTS := $(abspath $(BUILD))
+export REPORTS := $(abspath $(REPORTS))
+
+# Stages in order. The flow runs through the furthest one that closes: global
+# routing still ends in congestion, so routing and finish are run by name.
+STAGES := synth floorplan pdn place cts route finish
+FLOW_STAGE ?= cts
+
+.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture check-floorplan early test clean-flow FORCE
+all: flow
+flow: $(FLOW_STAGE)
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+eco: $(BUILD)/7_eco.odb
+
+# Content stamps
+# A stamp holds the sums of a stage's inputs and is rewritten only when they change,
+# so a stage is redone for new content and never for a newer date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl scripts/unit_report.tcl flow/settings.tcl,$(SLICES) $(RTL_FILES))
+
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/1_synth.v $(SDC) flow/settings.tcl flow/floorplan.tcl flow/scan.tcl,)
+
+$(STAMPS)/pdn.sha: FORCE | $(BUILD)/2_floorplan.odb
+	$(call stamp,$(STAMPS)/floorplan.sha flow/settings.tcl flow/pdn.tcl,)
+
+$(STAMPS)/place.sha: FORCE | $(BUILD)/2_pdn.odb
+	$(call stamp,$(STAMPS)/pdn.sha $(SDC) flow/settings.tcl flow/place.tcl flow/stitch.tcl,)
+
+$(STAMPS)/cts.sha: FORCE | $(BUILD)/3_place.odb
+	$(call stamp,$(STAMPS)/place.sha $(SDC) flow/settings.tcl flow/cts.tcl,)
+
+$(STAMPS)/route.sha: FORCE | $(BUILD)/4_cts.odb
+	$(call stamp,$(STAMPS)/cts.sha $(SDC) flow/settings.tcl flow/route.tcl,)
+
+$(STAMPS)/finish.sha: FORCE | $(BUILD)/5_route.odb
+	$(call stamp,$(STAMPS)/route.sha $(SDC) flow/settings.tcl flow/finish.tcl,)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py $(BUILD)/6_final.def $@
+
+# An ECO round on the final database; ECO_EDITS names a script of edits
+ECO_EDITS ?=
+export ECO_EDITS
+$(STAMPS)/eco.sha: FORCE | $(BUILD)/6_final.odb
+	$(call stamp,$(STAMPS)/finish.sha $(SDC) flow/settings.tcl flow/eco.tcl $(ECO_EDITS),)
+
+include tools/flow.mk
+
+# Checks
+check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
+	$(call check_floorplan,$(BUILD)/2_floorplan.odb,floorplan)
+	$(call check_floorplan,$(BUILD)/3_place.odb,place)
+
+early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+PICTURE_DEF ?= $(BUILD)/6_final.def
+picture: $(PICTURE_DEF)
+	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
+
+test: flow check-floorplan early
+
+clean-flow:
+	rm -rf $(BUILD)

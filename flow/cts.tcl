@@ -1,0 +1,126 @@
+# Clock tree of bae
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit $clock_corners
+read_db $results/3_place.odb
+read_sdc $::env(SDC)
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# Sign-off times by the Liberty tables on extracted wires, without coupling, so the
+# plain aim is the one to foretell it. The default aim's coupling share made hold
+# repair add over ten times as many cells.
+set_signoff_aim -plain
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc report_stage {label} {
+    puts [format "cts: %-8s setup wns %8.1f ps, tns %10.1f ps, hold wns %8.1f ps" $label \
+              [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# Macros stay on the register tree, with a lead taken as skew on their clock pins.
+# Their inputs need 50 ps of hold, and the lead saves a delay cell on most of them.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[regexp {^[rw]?clk$} $name] && [$iterm getNet] ne "NULL"} {
+            lappend macro_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $name"]
+        }
+    }
+}
+set macro_pins [concat {*}$macro_pins]
+set_clock_latency -$clock_macro_lead $macro_pins
+puts "cts: [llength $macro_pins] macro clock pins led by $clock_macro_lead ps"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -latency_as_skew
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_stage tree
+
+# clk_core and clk_emu meet at the pins with aligned edges, so their trees must have
+# one insertion delay: the earlier one gets buffers at its root until they match
+proc clock_root_net {clock} {
+    [[ord::get_db_block] findBTerm $clock] getNet
+}
+set balance_count 0
+for {set round 0} {$round < 20} {incr round} {
+    set latency {}
+    foreach clock $clock_balanced {
+        dict set latency $clock [mean_clock_arrival $clock [lindex $clock_corners 0]]
+    }
+    lassign [lsort -real -stride 2 -index 1 $latency] early early_latency late late_latency
+    puts [format "cts: mean latency %s %.1f ps, %s %.1f ps" $early $early_latency $late $late_latency]
+    if {$late_latency - $early_latency < $clock_balance_tolerance} {
+        break
+    }
+    set net [clock_root_net $early]
+    insert_buffer -net $net -buffer_cell $clock_balance_buffer \
+        -buffer_name clock_balance_${early}_$round -net_name clock_balance_${early}_$round
+    incr balance_count
+    estimate_parasitics -placement
+}
+puts "cts: $balance_count buffers to balance $clock_balanced"
+detailed_placement
+estimate_parasitics -placement
+report_stage balanced
+
+# Timing repair behind the tree: setup at the slow corner, hold at all three
+repair_timing -setup
+report_stage setup
+unset_dont_use $hold_cells
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage repaired
+puts "cts: $hold_cells_added hold cells"
+
+# Macro clock arrivals against their clock's registers, at the slow corner
+set slow [lindex $clock_corners 0]
+foreach clock {clk_core clk_host} {
+    set mean [mean_clock_arrival $clock $slow]
+    set leads {}
+    foreach pin $macro_pins {
+        if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] >= 0} {
+            lappend leads [expr {$mean - [get_property $pin arrival_max_rise]}]
+        }
+    }
+    if {[llength $leads]} {
+        set leads [lsort -real $leads]
+        puts [format "cts: %s macros %d, lead on the registers %.1f to %.1f ps" \
+                  $clock [llength $leads] [lindex $leads 0] [lindex $leads end]]
+    }
+}
+
+# Reports
+report_clock_skew > $reports/4_cts_skew.txt
+report_clock_latency >> $reports/4_cts_skew.txt
+foreach clock {clk_core clk_emu clk_host clk_ring} {
+    puts [format "cts: %s mean latency %.1f ps at %s" $clock \
+              [mean_clock_arrival $clock [lindex $clock_corners 0]] [lindex $clock_corners 0]]
+}
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/4_cts_hold.txt
+report_checks -path_delay max -group_path_count 500 -sort_by_slack -slack_max 0 -format end > $reports/4_cts_ends.txt
+report_checks -path_delay min -group_path_count 500 -sort_by_slack -slack_max 0 -format end >> $reports/4_cts_ends.txt
+report_tns > $reports/4_cts_summary.txt
+report_wns >> $reports/4_cts_summary.txt
+report_design_area >> $reports/4_cts_summary.txt
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+write_verilog $results/4_cts.v

@@ -1,0 +1,248 @@
+# Scan chain stitching by location, after a first global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lockup_master [$db findMaster $scan_lockup]
+set gate_master [$db findMaster $scan_out_gate]
+
+# Clock root port and branch (the nearest clock gate) of a flop
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set key [$net getName]
+    if {[info exists ::clock_cache($key)]} {
+        return $::clock_cache($key)
+    }
+    set ::clock_cache($key) [clock_of_net $net]
+}
+
+proc clock_of_net {net} {
+    set branch ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] [expr {$branch eq "" ? [$bterm getName] : $branch}]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {$branch eq ""} {
+                set branch [$driver getName]
+            }
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            break
+        }
+    }
+    error "stitch: no clock port found on [$net getName]"
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+# Boustrophedon order: rows of scan_band um, alternate rows run back
+proc serpentine {insts} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [location $inst] x y
+        set band [expr {int($y / $::scan_band)}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
+}
+
+# Flops by clock root and branch. Falling-edge flops form branches of their own.
+set domains [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^SDF([HL])x} $master -> edge]} {
+        continue
+    }
+    lassign [clock_of $inst] root branch
+    if {$edge eq "L"} {
+        append branch " falling"
+    }
+    dict set domains $root $branch 1
+    lappend members([list $root $branch]) $inst
+    incr flop_count
+}
+
+# Every clock with flops has its own chains
+if {[lsort [dict keys $domains]] ne [lsort [dict keys $scan_chains]]} {
+    error "stitch: flops on [dict keys $domains], chains set for [dict keys $scan_chains]"
+}
+
+# Order inside a domain: branch after branch, each in serpentine order, the branches
+# taken by the place of their first flop along the same serpentine
+set chains {}
+dict for {root count} $scan_chains {
+    set heads {}
+    foreach branch [dict keys [dict get $domains $root]] {
+        set ordered [serpentine $members([list $root $branch])]
+        lappend heads [list [lindex $ordered 0] $branch $ordered]
+    }
+    set sequence {}
+    foreach head [lsort -command {apply {{a b} {
+        set order [lmap entry [list $a $b] { lindex $entry 0 }]
+        expr {[lindex [serpentine $order] 0] eq [lindex $a 0] ? -1 : 1}
+    }}} $heads] {
+        foreach inst [lindex $head 2] {
+            lappend sequence [list $inst [lindex $head 1]]
+        }
+    }
+    set size [expr {int(ceil(double([llength $sequence]) / $count))}]
+    for {set index 0} {$index < $count} {incr index} {
+        lappend chains [lrange $sequence [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    }
+}
+
+# Each chain takes the free scan_in port of its clock nearest to one of its ends, and
+# runs from that end, to keep the input wire short
+proc port_location {name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {inst place} {
+    lassign [$inst getLocation] x y
+    lassign $place px py
+    expr {abs($x - $px) + abs($y - $py)}
+}
+set ordered {}
+set first 0
+dict for {root count} $scan_chains {
+    set pool [lrange $chains $first [expr {$first + $count - 1}]]
+    for {set index $first} {$index < $first + $count} {incr index} {
+        set place [port_location scan_in\[$index\]]
+        set best -1
+        set best_distance 1e18
+        set reverse 0
+        for {set k 0} {$k < [llength $pool]} {incr k} {
+            set chain [lindex $pool $k]
+            set head [distance [lindex $chain 0 0] $place]
+            set tail [distance [lindex $chain end 0] $place]
+            if {min($head, $tail) < $best_distance} {
+                set best $k
+                set best_distance [expr {min($head, $tail)}]
+                set reverse [expr {$tail < $head}]
+            }
+        }
+        set chain [lindex $pool $best]
+        set pool [lreplace $pool $best $best]
+        lappend ordered [expr {$reverse ? [lreverse $chain] : $chain}]
+    }
+    incr first $count
+}
+set chains $ordered
+
+# A chain never ends on a synchronizer's first stage
+proc first_stage {inst} {
+    regexp {stage1_q} [$inst getName]
+}
+set chains [lmap chain $chains {
+    set last [expr {[llength $chain] - 1}]
+    while {$last > 0 && [first_stage [lindex $chain $last 0]]} {
+        set chain [concat [lrange $chain 0 [expr {$last - 2}]] [list [lindex $chain $last] [lindex $chain $last-1]]]
+    }
+    set chain
+}]
+
+# Wiring
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [$inst getName]_scan]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set lockups 0
+set index 0
+foreach chain $chains {
+    set port_in [$block findBTerm scan_in\[$index\]]
+    set port_out [$block findBTerm scan_out\[$index\]]
+    if {$port_in eq "NULL" || $port_out eq "NULL"} {
+        error "stitch: no scan_in\[$index\] or scan_out\[$index\] port"
+    }
+    set previous ""
+    set previous_branch ""
+    foreach entry $chain {
+        lassign $entry inst branch
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        if {$previous eq ""} {
+            $scan_input connect [$port_in getNet]
+        } elseif {$branch eq $previous_branch} {
+            $scan_input connect [output_net $previous]
+        } else {
+            # Lockup latch on the launching branch's clock, open while it is low,
+            # so that the hop into the next branch holds a half period longer
+            set latch [odb::dbInst_create $block $lockup_master scan_lockup_${index}_$lockups]
+            [$latch findITerm D] connect [output_net $previous]
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            set net [odb::dbNet_create $block scan_lockup_${index}_${lockups}_q]
+            [$latch findITerm Q] connect $net
+            $scan_input connect $net
+            $latch setLocation {*}[$previous getLocation]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+        set previous $inst
+        set previous_branch $branch
+    }
+
+    # The port's old driver (a tie cell in the RTL) gives way to a gate that passes the
+    # last flop only under scan_mode, so that scan_out stays low in functional mode
+    set net [$port_out getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            set used 0
+            foreach other [$driver getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                odb::dbInst_destroy $driver
+            }
+        }
+    }
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    [$gate findITerm A] connect [output_net $previous]
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm Y] connect $net
+    $gate setLocation {*}[$previous getLocation]
+    $gate setPlacementStatus PLACED
+    incr index
+}
+
+# Nets that only looped a flop onto itself before stitching
+foreach net [$block getNets] {
+    if {[string match *_scan_loop [$net getName]] && [llength [$net getITerms]] == 1} {
+        odb::dbNet_destroy $net
+    }
+}
+
+puts "stitch: $flop_count flops in [llength $chains] chains over [dict size $domains] clocks, $lockups lockup latches"
+foreach chain $chains root [lmap chain $chains { lindex [clock_of [lindex $chain 0 0]] 0 }] {
+    puts "stitch: chain of [llength $chain] on $root"
+}
