@@ -144,11 +144,21 @@ module bae #(
   logic [7:0]     command_read;
   logic [7:0]     command_write;
   logic [7:0]     command_backdoor_read;
+  logic [7:0]     command_read_half;
+  logic [7:0]     command_capture;
+  logic [7:0]     command_capture_half;
   logic [7:0][7:0] command_address;
   logic [7:0][1:0] command_source;
   logic [2*ROW_BITS-1:0] merged_rows;
-  logic [2*ROW_BITS-1:0] history_rows;
-  logic [7:0][ROW_BITS-1:0] bank_read_data;
+  logic [7:0][2*ROW_BITS-1:0] chain_in;
+
+  // Each link of the read chains stays a net of its own. Flat synthesis
+  // would otherwise merge the eight banks' data into one OR tree of its own
+  // order, which brings the data of both halves of the die together again.
+  (* keep *) logic [7:0][2*ROW_BITS-1:0] chain_out;
+
+  logic [2*ROW_BITS-1:0] west_read_data;
+  logic [2*ROW_BITS-1:0] east_read_data;
 
   // reset synchronizers
   bae_reset_sync u_core_reset (
@@ -384,6 +394,9 @@ module bae #(
     .command_read          (command_read),
     .command_write         (command_write),
     .command_backdoor_read (command_backdoor_read),
+    .command_read_half     (command_read_half),
+    .command_capture       (command_capture),
+    .command_capture_half  (command_capture_half),
     .command_address       (command_address),
     .command_source        (command_source),
     .backdoor_admit        (backdoor_admit)
@@ -397,13 +410,30 @@ module bae #(
     .command_read          (command_read),
     .command_write         (command_write),
     .command_backdoor_read (command_backdoor_read),
+    .command_read_half     (command_read_half),
+    .command_capture       (command_capture),
+    .command_capture_half  (command_capture_half),
     .command_address       (command_address),
     .command_source        (command_source),
     .backdoor_admit        (backdoor_admit),
     .merged_rows           (merged_rows),
-    .history_rows          (history_rows),
-    .read_data             (bank_read_data)
+    .chain_in              (chain_in),
+    .chain_out             (chain_out)
   );
+
+  // Read chains run from each end of the die toward the centre, one column
+  // pair at a time, so that a single chain crosses any point of the band.
+  assign chain_in[7] = '0;
+  assign chain_in[0] = chain_out[7];
+  assign chain_in[6] = chain_out[0];
+  assign chain_in[1] = chain_out[6];
+  assign west_read_data = chain_out[1];
+
+  assign chain_in[4] = '0;
+  assign chain_in[3] = chain_out[4];
+  assign chain_in[5] = chain_out[3];
+  assign chain_in[2] = chain_out[5];
+  assign east_read_data = chain_out[2];
 
   // row engine
   bae_row_engine #(.SLICES(SLICES)) u_row_engine (
@@ -434,7 +464,8 @@ module bae #(
     .backdoor_offset          (backdoor_s4_offset),
     .backdoor_width_minus_one (backdoor_s4_width_minus_one),
     .backdoor_word            (backdoor_s4_word),
-    .bank_read_data           (bank_read_data),
+    .west_read_data           (west_read_data),
+    .east_read_data           (east_read_data),
     .window_valid             (window_valid),
     .window_backdoor          (window_backdoor),
     .window_write_back        (window_write_back),
@@ -448,7 +479,6 @@ module bae #(
     .merged_row               (merged_row),
     .merged_use               (merged_use),
     .merged_rows              (merged_rows),
-    .history_rows             (history_rows),
     .egress_load              (egress_load),
     .egress_word              (egress_word),
     .bd_rsp_valid             (bd_rsp_valid),

@@ -1,7 +1,8 @@
 // Every access reads its two-row window at its read edge R, merges its write
 // word into it at R+2, and is written back from here. The merged rows of the
 // last four accesses are kept with their (bank, row) tags, and each half of a
-// new window takes the youngest written row that matches, else the bank data.
+// new window takes the youngest written row that matches, else the bank data,
+// which arrives as the OR of the two read chains through the banks.
 // The youngest entry closes a one-cycle loop through the merge, while the three
 // older ones are selected a cycle early into the window register.
 module bae_row_engine #(
@@ -39,8 +40,9 @@ module bae_row_engine #(
   input  logic [6:0]                       backdoor_width_minus_one,
   input  logic [127:0]                     backdoor_word,
 
-  // gated read data of the eight banks
-  input  logic [7:0][64*SLICES-1:0]        bank_read_data,
+  // ends of the west and east read chains
+  input  logic [128*SLICES-1:0]            west_read_data,
+  input  logic [128*SLICES-1:0]            east_read_data,
 
   // tags for the scheduler
   output logic                             window_valid,
@@ -58,7 +60,6 @@ module bae_row_engine #(
 
   // write-back rows for the banks
   output logic [128*SLICES-1:0]            merged_rows,
-  output logic [128*SLICES-1:0]            history_rows,
 
   // read words
   output logic                             egress_load,
@@ -123,6 +124,7 @@ module bae_row_engine #(
   logic [6:0]           window_width_minus_one_q;
   logic [1:0][ROW_BITS-1:0] window_q;
   logic [1:0][ROW_BITS-1:0] window_next;
+  logic [1:0][ROW_BITS-1:0] bank_window;
   logic [WINDOW_BITS-1:0]   packed_data;
   logic [WINDOW_BITS-1:0]   packed_mask;
 
@@ -248,16 +250,10 @@ module bae_row_engine #(
   );
 
   // window assembly from the older entries and the banks
+  assign bank_window = west_read_data | east_read_data;
+
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      logic [ROW_BITS-1:0] bank_row;
-      bank_row = '0;
-      for (int b = 0; b < 8; b++) begin
-        if (read_bank_q[j] == 3'(b)) begin
-          bank_row = bank_read_data[b];
-        end
-      end
-
       if (!read_use_q[j]) begin
         window_next[j] = '0;
       end else if (read_hit_merged_q[j][0]) begin
@@ -273,7 +269,7 @@ module bae_row_engine #(
       end else if (read_hit_history2_q[j][1]) begin
         window_next[j] = history2_q[1];
       end else begin
-        window_next[j] = bank_row;
+        window_next[j] = bank_window[j];
       end
     end
   end
@@ -422,7 +418,6 @@ module bae_row_engine #(
   assign merged_row = merged_row_q;
   assign merged_use = merged_use_q;
   assign merged_rows = merged_q;
-  assign history_rows = history1_q;
 
   assign egress_load = unpack_valid_q & ~unpack_backdoor_q;
   assign egress_word = unpack_word;

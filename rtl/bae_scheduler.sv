@@ -44,6 +44,9 @@ module bae_scheduler (
   output logic [7:0]            command_read,
   output logic [7:0]            command_write,
   output logic [7:0]            command_backdoor_read,
+  output logic [7:0]            command_read_half,
+  output logic [7:0]            command_capture,
+  output logic [7:0]            command_capture_half,
   output logic [7:0][7:0]       command_address,
   output logic [7:0][1:0]       command_source,
 
@@ -53,6 +56,7 @@ module bae_scheduler (
   logic             design_read_slot;
   logic             design_write_slot;
   logic             backdoor_write_slot;
+  logic             backdoor_capture_slot;
   logic [7:0]       bank_conflict;
   logic             candidate_q;
   logic             conflict_q;
@@ -61,6 +65,7 @@ module bae_scheduler (
   assign design_read_slot = design_valid & ~mid_cycle_next;
   assign design_write_slot = mid_cycle_next & window_valid & ~window_backdoor & window_write_back;
   assign backdoor_write_slot = mid_cycle_next & merged_valid & merged_backdoor & merged_write_back;
+  assign backdoor_capture_slot = ~mid_cycle_next & window_valid & window_backdoor & window_write_back;
 
   // per-bank commands
   always_comb begin
@@ -69,6 +74,7 @@ module bae_scheduler (
       logic [1:0] write_hit;
       logic [1:0] history_hit;
       logic [1:0] candidate_hit;
+      logic [1:0] capture_hit;
       logic [7:0] write_row;
       logic [7:0] candidate_row;
 
@@ -77,9 +83,10 @@ module bae_scheduler (
         write_hit[j] = design_write_slot & window_use[j] & (window_bank[j] == 3'(b));
         history_hit[j] = backdoor_write_slot & merged_use[j] & (merged_bank[j] == 3'(b));
         candidate_hit[j] = mid_cycle_next & backdoor_valid & backdoor_use[j] & (backdoor_bank[j] == 3'(b));
+        capture_hit[j] = backdoor_capture_slot & window_use[j] & (window_bank[j] == 3'(b));
       end
 
-      // design write-backs come from the merged row, backdoor ones from the history
+      // design write-backs come from the merged row, backdoor ones from the bank's copy of it
       if (write_hit[0]) begin
         write_row = window_row[0];
         command_source[b] = 2'b00;
@@ -103,6 +110,12 @@ module bae_scheduler (
       // read and takes the row from the history.
       command_backdoor_read[b] = |candidate_hit & ~command_write[b];
       bank_conflict[b] = |candidate_hit & command_write[b] & (write_row != candidate_row);
+      command_read_half[b] = design_hit[1] | candidate_hit[1];
+
+      // A backdoor write-back is two edges behind its merged row, so the bank
+      // captures its half at the edge in between.
+      command_capture[b] = |capture_hit;
+      command_capture_half[b] = capture_hit[1];
 
       if (design_read_slot) begin
         command_address[b] = design_hit[0] ? design_row[0] : design_row[1];
