@@ -466,30 +466,35 @@ module bae_tb;
 
   // Power-up and the checks every run starts with
 
+  // Resets fall together and rise one by one, 100 ns to 120 ns later
   task automatic power_up();
     logic [31:0] config_value;
     realtime hold;
+    realtime release_at [4];
+    realtime start;
+    logic [3:0] held;
     hold = 100ns;
     #0.2;
     assert_resets(RESET_ALL);
-    fork
-      begin
-        #(hold + $urandom_range(20) * 1ns);
-        release_resets(RESET_CORE);
-      end
-      begin
-        #(hold + $urandom_range(20) * 1ns);
-        release_resets(RESET_EMU);
-      end
-      begin
-        #(hold + $urandom_range(20) * 1ns);
-        release_resets(RESET_HOST);
-      end
-      begin
-        #(hold + $urandom_range(20) * 1ns);
-        release_resets(RESET_RING);
-      end
-    join
+    start = $realtime;
+    for (int r = 0; r < 4; r++) release_at[r] = hold + $urandom_range(20) * 1ns;
+    held = RESET_ALL;
+    while (held != '0) begin
+      realtime next;
+      realtime elapsed;
+      logic [3:0] due;
+      next = -1;
+      for (int r = 0; r < 4; r++)
+        if (held[r] && (next < 0 || release_at[r] < next)) next = release_at[r];
+      due = '0;
+      for (int r = 0; r < 4; r++)
+        if (held[r] && release_at[r] == next) due[r] = 1'b1;
+      elapsed = $realtime;
+      elapsed -= start;
+      if (next > elapsed) #(next - elapsed);
+      release_resets(due);
+      held &= ~due;
+    end
     recover(RESET_ALL);
     u_ring.read_register(REG_CONFIG, config_value);
     if (config_value[15:8] !== 8'd8 || config_value[31:16] !== '0 || !(config_value[7:0] inside {8'd2, 8'd3, 8'd4}))
@@ -558,16 +563,26 @@ module bae_tb;
     end
   end
 
-  task automatic step(step_kind_t kind, int argument = 0, string where = "");
+  // A posted step lets the caller go on while the server runs it. Tasks use this in place of fork, because a
+  // fork inside a task fails to compile in Verilator once C functions are split.
+  task automatic post_step(output int ticket, input step_kind_t kind, input int argument = 0, input string where = "");
     step_t next;
-    int ticket;
     next.kind = kind;
     next.argument = argument;
     next.where = where;
     steps.push_back(next);
     ticket = ++steps_issued;
     -> step_wake;
+  endtask
+
+  task automatic wait_step(int ticket);
     while (steps_done < ticket) @(step_finished);
+  endtask
+
+  task automatic step(step_kind_t kind, int argument = 0, string where = "");
+    int ticket;
+    post_step(ticket, kind, argument, where);
+    wait_step(ticket);
   endtask
 
   task automatic minimum_resets(logic [3:0] which);
@@ -785,14 +800,12 @@ module bae_tb;
     check_errors("after the workload");
   endtask
 
-  task automatic test_random();
-    bit reading_registers;
-    standard_plan();
-    fill_storage();
-    host_range_percent = 4;
-    start_traffic(50, 2);
-    reading_registers = 1'b1;
-    fork
+  // Register reads beside random traffic, while reading_registers is set
+  bit reading_registers = 1'b0;
+
+  initial begin : register_reader
+    forever begin
+      wait (reading_registers);
       while (reading_registers) begin
         logic [31:0] value;
         logic [63:0] descriptor;
@@ -805,7 +818,15 @@ module bae_tb;
           fail($sformatf("descriptor %0d reads %h, expected %h", model.plan[p].memory, descriptor,
                          model.descriptors[model.plan[p].memory]));
       end
-    join_none
+    end
+  end
+
+  task automatic test_random();
+    standard_plan();
+    fill_storage();
+    host_range_percent = 4;
+    start_traffic(50, 2);
+    reading_registers = 1'b1;
     run_for(5us);
     reading_registers = 1'b0;
     quiesce();
@@ -1178,16 +1199,14 @@ module bae_tb;
     // The first cycle after the reset takes a request
     for (int k = 0; k < 2; k++) begin
       longint index;
+      int ticket;
       index = 100 + k;
-      fork
-        minimum_resets(RESET_EMU);
-        begin
-          repeat (4) @(posedge clk_emu);
-          u_emu.push(1'b1, 1, index, random_word());
-          u_emu.push(1'b0, 1, index);
-          u_emu.push(1'b0, 1, index + 10);
-        end
-      join
+      post_step(ticket, STEP_RESETS, RESET_EMU);
+      repeat (4) @(posedge clk_emu);
+      u_emu.push(1'b1, 1, index, random_word());
+      u_emu.push(1'b0, 1, index);
+      u_emu.push(1'b0, 1, index + 10);
+      wait_step(ticket);
       recover(RESET_EMU);
       design_idle();
       if (u_emu.first_take_cycle != u_emu.first_ready_cycle)
