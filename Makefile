@@ -16,12 +16,11 @@ export DESIGN SLICES THREADS PLATFORM_DIR SDC
 export RESULTS := $(abspath $(BUILD))
 export REPORTS := $(abspath $(REPORTS))
 
-# Stages in order. The flow runs through the furthest one that closes: global
-# routing still ends in congestion, so routing and finish are run by name.
+# Stages in order; make flow runs through detailed routing
 STAGES := synth floorplan pdn place cts route finish
-FLOW_STAGE ?= cts
+FLOW_STAGE ?= route
 
-.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture check-floorplan early test clean-flow FORCE
+.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture check-floorplan early function gate power-sources test signoff clean-flow FORCE
 all: flow
 flow: $(FLOW_STAGE)
 
@@ -45,25 +44,25 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl scripts/unit_report.tcl flow/settings.tcl,$(SLICES) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl scripts/unit_report.tcl flow/settings.tcl tools/layout_hooks.tcl,$(SLICES) $(RTL_FILES))
 
 $(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(SDC) flow/settings.tcl flow/floorplan.tcl flow/scan.tcl,)
+	$(call stamp,$(BUILD)/1_synth.v $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/floorplan.tcl flow/scan.tcl,)
 
 $(STAMPS)/pdn.sha: FORCE | $(BUILD)/2_floorplan.odb
-	$(call stamp,$(STAMPS)/floorplan.sha flow/settings.tcl flow/pdn.tcl,)
+	$(call stamp,$(STAMPS)/floorplan.sha flow/settings.tcl tools/layout_hooks.tcl flow/pdn.tcl,)
 
 $(STAMPS)/place.sha: FORCE | $(BUILD)/2_pdn.odb
-	$(call stamp,$(STAMPS)/pdn.sha $(SDC) flow/settings.tcl flow/place.tcl flow/stitch.tcl,)
+	$(call stamp,$(STAMPS)/pdn.sha $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/place.tcl flow/stitch.tcl,)
 
 $(STAMPS)/cts.sha: FORCE | $(BUILD)/3_place.odb
-	$(call stamp,$(STAMPS)/place.sha $(SDC) flow/settings.tcl flow/cts.tcl,)
+	$(call stamp,$(STAMPS)/place.sha $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/cts.tcl,)
 
 $(STAMPS)/route.sha: FORCE | $(BUILD)/4_cts.odb
-	$(call stamp,$(STAMPS)/cts.sha $(SDC) flow/settings.tcl flow/route.tcl,)
+	$(call stamp,$(STAMPS)/cts.sha $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/route.tcl,)
 
 $(STAMPS)/finish.sha: FORCE | $(BUILD)/5_route.odb
-	$(call stamp,$(STAMPS)/route.sha $(SDC) flow/settings.tcl flow/finish.tcl,)
+	$(call stamp,$(STAMPS)/route.sha $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/finish.tcl,)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/gds_merge.py
 	python3 scripts/gds_merge.py $(BUILD)/6_final.def $@
@@ -72,7 +71,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/gds_merge.py
 ECO_EDITS ?=
 export ECO_EDITS
 $(STAMPS)/eco.sha: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(STAMPS)/finish.sha $(SDC) flow/settings.tcl flow/eco.tcl $(ECO_EDITS),)
+	$(call stamp,$(STAMPS)/finish.sha $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl $(ECO_EDITS),)
 
 include tools/flow.mk
 
@@ -88,7 +87,35 @@ PICTURE_DEF ?= $(BUILD)/6_final.def
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
 
-test: flow check-floorplan early
+# Function: lock, design, bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Routed layout against the router's markers, slack and unrouted nets, less
+# what signoff/pending lists
+gate: $(BUILD)/5_route.odb
+	python3 scripts/flow_gate.py --log $(LOGS)/5_route.log --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending
+
+# Own checks that need no routed layout, and their self-tests
+checks-ci: check-reset check-vt check-scan checks-selftest-quick
+
+# The landing check
+test: function route gate check-floorplan early checks-ci equiv
+
+# Bump feed points for the static drop, from the final DEF. The committed copy
+# in signoff/ must equal the one made from the layout being signed off.
+power-sources: $(BUILD)/6_final.odb
+	python3 scripts/power_sources.py $(BUILD)/6_final.def $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml signoff/bae.power.toml || \
+		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
+
+# Sign-off from a clean build: every stage to GDS, the command and the own checks
+signoff: gds power-sources checks checks-selftest
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include tools/checks.mk
+include tools/sim.mk
+include model/model.mk

@@ -12,7 +12,7 @@ read_sdc $::env(SDC)
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_signoff_aim -plain
+timing_aim_plain
 
 set block [ord::get_db_block]
 
@@ -26,7 +26,7 @@ if {[file isdirectory $spef_dir]} {
         }
     }
 } else {
-    set_extraction_rules_file $platform/rcx_patterns.rules
+    extraction_rules $platform/rcx_patterns.rules
     extract_parasitics -for_timing
 }
 
@@ -105,6 +105,6 @@ write_db $results/7_eco.odb
 write_def $results/7_eco.def
 write_verilog $results/7_eco.v
 
-set_extraction_rules_file $platform/rcx_patterns.rules
+extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage after

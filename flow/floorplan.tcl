@@ -71,7 +71,7 @@ if {[dict size $banks] != 8 || $descriptor eq "" || [llength $fifo] != 4} {
 }
 set bank_rows [expr {($slices + 1) / 2}]
 set bank_width [expr {2 * $ram_width + $bank_channel}]
-set bank_height [expr {$bank_rows * $ram_height}]
+set bank_height [expr {$bank_rows * $ram_height + ($bank_rows - 1) * $stack_gap}]
 
 # Die, core and rows for an area. A proc because the taps' share is only
 # known after a first pass, which is then undone.
@@ -113,7 +113,7 @@ proc lay_rows {core_area} {
 
 proc place_macros {} {
     global banks descriptor fifo slices bank_width bank_height bank_gap bank_channel strip_shares
-    global ram_width ram_height file_width file_height address_channel
+    global ram_width ram_height file_width file_height address_channel stack_gap
     global core_width core_height core_x0 core_y0 core_x1 core_y1 west_strip band_bottom band_top
 
     set spare [expr {$core_width - 4 * $bank_width - 3 * $bank_gap}]
@@ -135,7 +135,8 @@ proc place_macros {} {
                 set east [expr {$slice % 2}]
                 set row [expr {$slice / 2}]
                 set macro_x [expr {$x + $east * ($ram_width + $bank_channel)}]
-                set macro_y [expr {$bank < 4 ? $y + $bank_height - ($row + 1) * $ram_height : $y + $row * $ram_height}]
+                set macro_y [expr {$bank < 4 ? $y + $bank_height - ($row + 1) * $ram_height - $row * $stack_gap
+                                                   : $y + $row * ($ram_height + $stack_gap)}]
                 place_macro -macro_name $name -location [list $macro_x $macro_y] \
                     -orientation [expr {$east ? "R0" : "MY"}]
             }

@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Sign-off times by the Liberty tables on extracted wires, without coupling, so the
 # plain aim is the one to foretell it. The default aim's coupling share made hold
 # repair add over ten times as many cells.
-set_signoff_aim -plain
+timing_aim_plain
 
 proc report_stage {label} {
     puts [format "place: %-8s wns %8.1f ps, tns %10.1f ps" $label [sta::worst_slack -max] [sta::total_negative_slack -max]]

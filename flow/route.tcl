@@ -9,7 +9,7 @@ read_sdc $::env(SDC)
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_signoff_aim -plain
+timing_aim_plain
 
 set block [ord::get_db_block]
 
@@ -36,14 +36,25 @@ report_stage repaired
 # Detailed routing
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
-check_wiring
+check_routed_wiring
 
+# Signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "route: unrouted nets $unrouted"
 write_db $results/5_route.odb
 write_def $results/5_route.def
 
 # Timing on extracted wires, written after the database because extraction drops
 # the router's patches
-set_extraction_rules_file $platform/rcx_patterns.rules
+extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage extracted
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/5_route_setup.txt

@@ -6,6 +6,9 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
+# Commands of the layout tool that OpenROAD lacks
+source [file join [file dirname $flow_dir] tools layout_hooks.tcl]
+
 # Kit
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
@@ -74,6 +77,9 @@ set aspect_ratio 1.4
 set core_margin 1.08
 set bank_channel 10.0
 set bank_gap 4.0
+# Gap between the two macros of a bank column. Flush macros left the pins
+# at their shared edge reachable only through the neighbour's obstruction.
+set stack_gap 1.08
 set strip_shares {45 52}
 set address_channel 10.0
 set macro_halo {1.0 1.0}

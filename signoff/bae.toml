@@ -1,6 +1,6 @@
 # Busia-BAE tile, one flat level. Implementation settings; the limits are in
 # the included file.
-include = "signoff/bae.limits.toml"
+include = ["signoff/bae.limits.toml", "signoff/bae.power.toml"]
 design = "design.json"
 patience = 2
 
@@ -19,6 +19,14 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power and static drop at full load: the workload run's full-load window.
+# The feed points (bumps) are in the included file that scripts/power_sources.py
+# writes from the final DEF.
+[power]
+mode = "func"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
 
 # Macros with the project's own simulation models
 [[macro]]
