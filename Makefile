@@ -20,7 +20,7 @@ export REPORTS := $(abspath $(REPORTS))
 STAGES := synth floorplan pdn place cts route finish
 FLOW_STAGE ?= route
 
-.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture check-floorplan early function gate power-sources test signoff clean-flow FORCE
+.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture check-floorplan early function gate gate-selftest power-sources test signoff clean-flow FORCE
 all: flow
 flow: $(FLOW_STAGE)
 
@@ -99,8 +99,14 @@ gate: $(BUILD)/5_route.odb
 # Own checks that need no routed layout, and their self-tests
 checks-ci: check-reset check-vt check-scan checks-selftest-quick
 
+# The gate must fail on a routing log with negative slack, unrouted nets and a marker
+gate-selftest:
+	@if python3 scripts/flow_gate.py --log tests/checks/flow_gate/route.log --drc tests/checks/flow_gate/drc.rpt \
+		--pending tests/checks/flow_gate/pending; then echo "gate-selftest: the gate passed a bad layout"; exit 1; \
+		else echo "gate-selftest: the gate failed as it must"; fi
+
 # The landing check
-test: function route gate check-floorplan early checks-ci equiv
+test: function route gate gate-selftest check-floorplan early checks-ci equiv
 
 # Bump feed points for the static drop, from the final DEF. The committed copy
 # in signoff/ must equal the one made from the layout being signed off.
@@ -117,5 +123,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk

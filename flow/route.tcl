@@ -20,7 +20,7 @@ proc report_stage {label} {
 
 # Global routing
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $reports/5_route_congestion.rpt
+global_route -congestion_report_file $reports/5_route_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_stage global
 
@@ -51,6 +51,7 @@ foreach net [$block getNets] {
 puts "route: unrouted nets $unrouted"
 write_db $results/5_route.odb
 write_def $results/5_route.def
+write_verilog $results/5_route.v
 
 # Timing on extracted wires, written after the database because extraction drops
 # the router's patches

@@ -75,11 +75,11 @@ proc set_wire_values {} {
 set target_utilization 0.63
 set aspect_ratio 1.4
 set core_margin 1.08
-set bank_channel 10.0
-set bank_gap 4.0
+set bank_channel 12.0
+set bank_gap 5.0
 # Gap between the two macros of a bank column. Flush macros left the pins
 # at their shared edge reachable only through the neighbour's obstruction.
-set stack_gap 1.08
+set stack_gap 0.54
 set strip_shares {45 52}
 set address_channel 10.0
 set macro_halo {1.0 1.0}
@@ -139,4 +139,7 @@ set hold_margin 0
 set route_adjustment 0.25
 
 # Finish
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {
+    FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
+}

@@ -7,10 +7,14 @@ patience = 2
 # clk_core and clk_emu come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_emu"]]
 
+# The layout to judge; -D layout=FOLDER judges a copy kept elsewhere
+[vars]
+layout = "build/bae"
+
 [files]
-synth = "build/bae/1_synth.v"
-def = "build/bae/6_final.def"
-gds = "build/bae/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -75,3 +79,9 @@ reason = "descriptor direction, index and data are held by the ring side from th
 scheme = "qualified"
 from = ["u_ring.core_rdata_q"]
 reason = "descriptor read data is held by the core side from the acknowledge until the request falls, and the ring side loads it on the synchronized acknowledge"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch sits at every change of clock branch or domain in a scan chain, so that shift holds across the tree difference"
