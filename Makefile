@@ -1,6 +1,6 @@
 DESIGN := bae
 SLICES ?= 4
-THREADS ?= 6
+THREADS ?= 8
 
 BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
