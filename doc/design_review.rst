@@ -3,8 +3,16 @@ Busia-BAE design review
 
 The plan was reviewed against the requirements before design work started,
 and a second review settled four cases in the reset and phase logic (S1 to
-S4). Each row gives the failing case that was shown, its severity, what
-changed, and the run or check that covers it.
+S4). S5 was found later by the testbench. Each row gives the failing case
+that was shown, its severity, what changed, and the run or check that
+covers it.
+
+The last column names testbench runs by their plusarg (``+test=ordering``),
+the project's own checks and the protocol models by their make target
+(``make check-reset``, ``make model``), and sign-off items by what sign-off
+reports. The design port's assertion that ``ingress_q`` and ``egress_q``
+change only on mid-cycle edges sits in the RTL of ``bae_emu_port`` and runs
+in every testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +31,8 @@ changed, and the run or check that covers it.
      - serious
      - Each domain's reset forces every clock gate of that domain open. The
        minimum reset lengths include the gate opening.
-     - reset_check, +test=resets (reset from a random state with no
-       traffic)
+     - ``make check-reset``, +test=reset_all (no traffic after power-up,
+       and once more from a random start state)
    * - R2
      - After an idle cycle the gate of the clk_emu request register is
        closed. Nothing in the tile sees emu_req_valid before the accepting
@@ -33,7 +41,7 @@ changed, and the run or check that covers it.
      - The request data register's gate is enabled straight from
        emu_req_valid. Valid bits are not gated, and every gate stays open
        one edge after its last use.
-     - +test=gaps (single requests after idle gaps of 1 to 5 cycles)
+     - +test=ordering (single requests after idle gaps of 1 to 5 cycles)
    * - R3
      - The multicycle hold exception was written from clock to clock, so it
        also relaxed the hold check on the clk_emu toggle bit. A hold miss
@@ -42,8 +50,8 @@ changed, and the run or check that covers it.
      - The exception names only request_q to ingress_q and egress_q to
        response_q. The toggle bit and every other path between the two
        clocks keep ordinary timing.
-     - sign-off hold slack at SS, TT and FF, design port assertion that
-       ingress and egress change only on mid-cycle edges (all runs)
+     - sign-off hold slack at SS, TT and FF, the design port assertion in
+       every testbench run
    * - R4
      - A core reset in the middle of a host write burst empties the FIFOs.
        The host sees only back-pressure and sends its next data beat, which
@@ -53,8 +61,8 @@ changed, and the run or check that covers it.
      - A core or host reset clears the burst engine and both FIFOs. The tile
        then sends a status beat with the reset code and holds
        host_req_ready low until the host has taken it.
-     - +test=resets (core reset alone and host reset alone in mid-burst,
-       then the first command), +test=backdoor
+     - +test=reset_core (in a host write burst), +test=reset_host (in write
+       and read bursts), backdoor model (``make model``)
    * - R5
      - A backdoor write that reads at edge 6 learns of the design read for
        edge 7 only at edge 6. Both write bank 3 back at edge 10 and one
@@ -63,7 +71,8 @@ changed, and the run or check that covers it.
      - The scheduler reads the design access's stage-5 register, two edges
        ahead of its bank read, and decides admission in the cycle before
        the backdoor's read edge from registers only.
-     - row pipeline model, +test=conflicts
+     - row pipeline model (``make model``), +test=ordering (design and
+       backdoor writes in shared rows)
    * - R6
      - In a backdoor write burst to one row, word j+2 wants to read the row
        at the edge where word j writes it back, and the write-back of word
@@ -72,8 +81,8 @@ changed, and the run or check that covers it.
      - The history holds four entries. An access whose row is being written
        back at its read edge takes the row from the history and does not
        read the bank.
-     - row pipeline model, +test=workload (backdoor accesses per 1,000
-       slots on a write burst to one row), +test=backdoor
+     - row pipeline model (burst run), +test=workload (backdoor accesses
+       per 1,000 slots on write bursts)
    * - R7
      - One read word register served both ports and was also the design
        egress register. A backdoor read loaded it at edge 12, where clk_emu
@@ -81,39 +90,48 @@ changed, and the run or check that covers it.
      - serious
      - The design egress register is loaded only by design reads. Backdoor
        words go through their own register to the response FIFO.
-     - design port assertion with backdoor reads in flight
-       (+test=conflicts, +test=workload), sign-off hold slack at SS, TT and
-       FF
+     - the design port assertion with backdoor reads in flight
+       (+test=ordering, design reads under backdoor read bursts, and
+       +test=workload), sign-off hold slack at SS, TT and FF
    * - R8
      - The floorplan was sized for 12,000 um2 of cells, but the units add
        up to about 45,000 cells, about 7,400 um2 with scan. At 63% that core
        is 265 x 189 um, smaller than the arrangement as drawn.
      - serious
-     - The outline follows the first synthesis. The arrangement is kept,
-       the central band takes the height that the bank rows leave, and a
-       fallback is named for a band density above 60%.
-     - floorplan check in CI (utilization, aspect, macro orientation, pin
-       sides)
+     - The outline follows synthesis at 63%, and the arrangement is kept.
+       As built the core is 267.62 x 191.16 um with 7,749.9 um2 of cells.
+       Routing found the limit over the bank rows on M6, not in the band,
+       so the bank channels were widened from 10 to 12 um and the gaps
+       between banks from 4 to 5 um, and the two macros of a bank column
+       stand 0.54 um apart (run 06_macro_gap_channels).
+     - ``make check-floorplan`` (utilization, aspect, macro orientation, pin
+       sides), the gate on the routed layout in ``make test`` (no router
+       marker, no negative slack, no unrouted net)
    * - R9
      - Clocking the macros 40 ps early spends two thirds of the 60 ps skew
        budget and buys only about 19 ps of hold at FF, where the macros'
        50 ps hold binds.
      - serious
-     - Early macro clocks were dropped. Macros and their registers hang at
-       one tree level, and hold is met with about one delay cell on each
-       macro input.
-     - hold_buffers, clock_tree (macro clock pins counted)
+     - The early macro clock was dropped from the plan, and macros and
+       their registers hang on one register tree. Built that way, the tree
+       left the macro clocks between 19 ps late and 50 ps early depending
+       on the corner, so the flow asks the tree for a 40 ps lead after all.
+       It builds 8 to 25 ps on the clk_core macros (run
+       02_clock_tree_hold). The skew check counts the macro clock pins, so
+       the lead is measured against the 60 ps.
+     - ``make check-hold``, ``make check-clock`` (macro clock pins counted)
    * - R10
      - The cell ceiling in the limits is twice the planned size, above what
        sign-off fits in one level on this machine. The limits set no goal
        for skew or insertion delay and may leave hold at TT unchecked.
      - serious
      - None. The ceiling only guards against wrong synthesis settings, and
-       each synthesis reports its count against the planned size. Skew and
-       insertion delay are measured per domain by the project's own script,
-       because the command's figures count one set of registers. Sign-off
-       times every mode at SS, TT and FF.
-     - cell count of each synthesis in the run table, clock_tree, sign-off
+       each synthesis reports its count by unit. The design came to 49,737
+       cells at SLICES = 4, below the 80,000 planned, and nothing is added
+       to reach a size. Skew and insertion delay are measured per domain by
+       the project's own check, because the command's figures count one set
+       of registers. Sign-off times every mode at SS, TT and FF.
+     - the unit report of each synthesis, ``make check-clock``, sign-off
        hold slack at TT
    * - R11
      - With one word per 128-bit beat at 400 MHz the backdoor fills only
@@ -129,8 +147,8 @@ changed, and the run or check that covers it.
      - The core keeps a phase bit that toggles every cycle and is corrected
        from the toggle bit. emu_req_ready rises only once the phase is
        known.
-     - +test=resets (emulation reset alone in mid-traffic, an access in the
-       first cycle after it)
+     - +test=reset_emu (rst_emu_n alone in mid-traffic, a request taken in
+       the first cycle after it)
    * - R13
      - The ring had no back-pressure, so flits were lost during a ring
        reset, and a descriptor write taken just before a core reset was
@@ -138,15 +156,17 @@ changed, and the run or check that covers it.
      - minor
      - Valid/ready on every ring hop. A descriptor access cut short by a
        core reset sets error bit 4.
-     - +test=ring, +test=resets (ring reset alone and core reset alone
-       during descriptor traffic), +test=descriptors
+     - +test=reset_ring (rst_ring_n during a descriptor access and in
+       transit traffic), +test=reset_core (during a descriptor access with
+       ring traffic passing)
    * - R14
      - A descriptor with depth 1,025 at W = 128 and fold 2 puts word 1,024
        on bank row 256, which wraps to row 0 and overwrites word 0.
      - minor
      - A descriptor whose rows would pass bank row 255 is refused when it
        is written, and error bit 3 is set.
-     - +test=descriptors
+     - +test=errors (depth 1,025 at W = 128 and fold 2, and the last bank
+       row)
    * - S1
      - The reset synchronizers' outputs fell as soon as the pin did. They
        drive synchronous resets and clock-gate enables, so a fall just
@@ -156,8 +176,9 @@ changed, and the run or check that covers it.
      - Two asynchronously asserted stages are followed by two plain stages,
        so a reset reaches logic only at a clock edge. Gate overrides and
        synchronous resets are driven only from that output.
-     - reset_check, +test=reset_lengths (resets started in each cycle of a
-       transfer between clocks), +test=resets
+     - +test=reset_core (rst_core_n during design writes, and its start
+       swept over a design access and a backdoor data beat), ``make
+       check-reset``
    * - S2
      - The reset status beat looked like any other response beat. A host
        waiting for read data took it as data and could not tell that its
@@ -165,8 +186,8 @@ changed, and the run or check that covers it.
      - serious
      - host_rsp_reset is high with the reset status beat and never with
        any other beat.
-     - +test=resets (core reset after the host has taken 3 of 8 read data
-       beats), sign-off mutants
+     - +test=reset_core (rst_core_n after the host has taken 3 of 8 read
+       data beats), sign-off mutants
    * - S3
      - A write data beat that the host held offered through a core reset
        was the first beat taken afterwards, and the burst engine decoded it
@@ -175,8 +196,8 @@ changed, and the run or check that covers it.
      - Command beats are marked by host_req_command. After the reset beat
        has been taken, request beats are discarded until one arrives with
        host_req_command high.
-     - +test=resets (write data beat held through a core reset), backdoor
-       model
+     - +test=reset_core (a held write data beat that looks like a command),
+       backdoor model (``make model``)
    * - S4
      - A reset of the emulation side disturbed the clk_emu toggle bit, and
        the core corrected its slot phase by one edge while a backdoor write
@@ -186,5 +207,19 @@ changed, and the run or check that covers it.
      - The toggle bit is reset only with the core and keeps running through
        rst_emu_n. After a core reset no backdoor or descriptor access
        starts until the phase is known.
-     - +test=resets (rst_emu_n released in the middle of a host write
-       burst, every word read back), row pipeline model (phase case)
+     - +test=reset_all (rst_core_n released while rst_emu_n is low, with a
+       host burst across the rst_emu_n release), row pipeline model (phase
+       run)
+   * - S5
+     - A ring reset of the tile while the previous node was inside a
+       two-flit packet left that packet's data flit on offer through the
+       reset. The node took it after the release as the start of a packet
+       and paired it with the next header.
+     - serious
+     - Every ring hop carries a header flag (ring_in_header,
+       ring_out_header). A header always starts a packet, a data flit with
+       no packet open is dropped, and a header where a data flit was due
+       ends the open packet.
+     - +test=reset_ring (resets between a request's header and its data
+       flit, packets cut short by a reset of the previous node), the ring
+       unit testbench ``tests/unit/ring_node_tb.sv``

@@ -116,8 +116,8 @@ Units
        clk_core
    * - ring node
      - bae_ring_node
-     - flit pass-through, registers and error bits, descriptor access
-       handshake into clk_core
+     - flit pass-through framed by the header flag, registers and error
+       bits, descriptor access handshake into clk_core
    * - slot scheduler
      - bae_scheduler
      - slot phase, bank reservations, backdoor admission
@@ -127,12 +127,14 @@ Units
        offset of both rows
    * - bank
      - bae_bank (x8)
-     - SLICES macros, the bank clock gate, write data registers, read data
-       gating
+     - SLICES macros, the bank clock gate, the command registers for the
+       next edge, the 256-bit write-data register for backdoor write-backs,
+       one link of a read chain
    * - row engine
      - bae_row_engine, bae_pack, bae_unpack
-     - window assembly, row history and forwarding, pack and merge of write
-       words, unpack of read words
+     - window assembly from the two read chains, row history and
+       forwarding, pack and merge of write words, merged rows to the banks,
+       unpack of read words
    * - wrappers
      - bae_sram_256x64, bae_fifo_ram_64x64, bae_clock_gate, bae_sync,
        bae_reset_sync
@@ -176,9 +178,12 @@ L = 12 / 2 + 1 = 7 emulation cycles for all reads, one cycle inside the
 limit of 8. A write returns nothing.
 
 The macro read data comes 218 ps after edge 7. With the 27 ps uncertainty
-and about 10% derate on the macro, about 600 ps are left for the wire to
-the central band and the select of older history rows before the window
-register. This is an estimate.
+and about 10% derate on the macro, about 600 ps are left for the read chain,
+which passes the OR gates of up to three more banks on its way to the
+central band, and for the select of older history rows before the window
+register. This is an estimate. In the routed layout the worst setup path at
+SS is elsewhere, in the backdoor's i x W of the address unit (run
+06_macro_gap_channels).
 
 Slots and bank use
 ------------------
@@ -233,7 +238,10 @@ W    K   words offered per second  share of backdoor slots
 ===  ==  ========================  =======================
 
 The shares are before bank conflicts. Where the design side writes back on
-a bank that a backdoor access needs, the backdoor yields that slot.
+a bank that a backdoor access needs, the backdoor yields that slot. Nothing
+bounds how many slots it yields in a row, so a design stream that writes
+one bank in every cycle holds off the backdoor accesses to that bank for as
+long as it lasts (see Protocol models).
 
 Row history and forwarding
 --------------------------
@@ -249,7 +257,8 @@ R itself, and its row is the one that skip-read takes. Anything that read at R-5
 back by R-1, and the macro already holds it.
 
 In cycle R+1 each 256-bit half of the window takes the youngest matching
-history row, else the macro data. The youngest entry is the access that
+history row, else the macro data, which arrive as the OR of the two read
+chains (see Bank interface). The youngest entry is the access that
 read at R-1, and its merged row is loaded at R+1, the same edge as our
 window register. That gives the one-cycle loop that the architecture fixes:
 
@@ -264,6 +273,38 @@ path we expect to limit the core clock.
 Where two accesses meet on one word, the one whose bank read comes first
 takes effect first. That gives the ordering rules of the interface
 specification (Busia-BAE interface, section Accesses that meet).
+
+Bank interface
+--------------
+
+Only the merged rows (``merged_q``, 2 x 256 bits) leave the row engine for
+the banks. A design write-back at R+3 writes straight from ``merged_q``,
+which holds its rows at that edge. A backdoor access writes back at e+4,
+when its rows have already moved on into the history, so each bank has a
+256-bit write-data register (``write_data_q``) under its own clock gate. The
+bank loads it from its half of ``merged_q`` at e+3, and its macros write
+from it at e+4. An access that writes two rows does this in both banks.
+
+Read data come back to the band through two OR chains, which run by column
+pairs from both ends of the die toward its centre:
+
+* west: bank 7, 0, 6, 1, then the band,
+* east: bank 4, 3, 5, 2, then the band.
+
+A bank that read at the last edge places its gated macro data into the
+window half that its read serves, and passes the rest of the chain on
+unchanged. Every other bank adds zeros, so the row engine takes the OR of
+the two chain ends as the bank window and needs no bank select. For
+example, if row r of a window is in bank 6 and row r+1 in bank 3, bank 6
+fills the low half of the west chain, which then passes bank 1, and bank 3
+fills the high half of the east chain, which passes banks 5 and 2.
+
+Only one 512-bit chain crosses any vertical cut of the band. The earlier
+interface sent the merged rows and the history rows to every bank and ran
+all eight banks' read data to one select, and it did not route (run
+04_routing_congestion). With the chains and the write-data registers the
+wires across the die's centre line fell from about 2,100 to 1,090 by count,
+for 2,080 more registers (run 05_read_chains).
 
 Crossings
 ---------
@@ -328,6 +369,16 @@ core synchronizes, and the core copies the data and answers with an
 acknowledge that the ring synchronizes back. An access takes about three
 ring cycles.
 
+Every ring hop carries a header flag with its flit (``ring_in_header``,
+``ring_out_header``), and the node frames packets by it alone. A header
+always starts a packet, a data flit that arrives with no packet open is
+dropped, and a header that arrives where a data flit was due ends the open
+packet. A packet cut short by a reset, in this tile or in a neighbour, is
+therefore dropped at the next node, and the framing is right again from the
+next header. Before the flag, the bench's ``reset_ring`` run showed a ring
+reset taken while the upstream node was inside a packet, after which that
+packet's data flit was paired with the next header.
+
 Error events from the core (design range, backdoor range, bad command)
 cross as toggle bits, and the ring side sets the sticky bit on a change. Two
 toggles inside one ring cycle would cancel each other. A bit therefore
@@ -351,7 +402,10 @@ edges after the pin rises. In scan mode the synchronizer is bypassed.
 Because a synchronous reset needs clock edges, each domain's reset also
 forces the clock gates of that domain open (enable or not reset). A reset that is
 asserted between edges 0 and 1 of a clock is low at the logic from edge 2,
-the gates open for edge 3, and the whole domain is reset at edge 3.
+the gates open for edge 3, and the whole domain is reset at edge 3. A port
+can therefore still take a transfer at edge 3, the edge that clears its
+registers, and it is closed from the fourth rising edge of its clock after
+the pin falls, as the interface specification states.
 
 ==================  ========  =========================  ==============================
 copy                clock     from                       resets
@@ -433,6 +487,78 @@ the first toggle change is seen within one more clk_emu cycle, and
 emu_req_ready follows one edge later. That is about 6 clk_emu cycles,
 inside the 8 that the interface specification allows.
 
+Protocol models
+---------------
+
+Two Murphi models check the backdoor messages and the rules of the row
+pipeline at small sizes. ``make model`` runs both in about four minutes,
+outside CI. Each model can also be built with one rule removed, and ``make
+model-broken`` shows every check failing on its removed rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - covers
+     - size
+     - states
+   * - backdoor messages
+     - host, request and response FIFOs, burst engine, backdoor accesses in
+       the row pipeline, core and host resets at any point, also during a
+       reset. Checks one status beat per command, no data beat run as a
+       command, host and tile agreeing on the next command after a reset,
+       no FIFO overflow and no deadlock.
+     - FIFOs of 2, bursts of 0 to 3 beats, 2 commands outstanding, 2
+       accesses in the pipeline
+     - 187,448
+   * - row pipeline
+     - D and H edges from the stage-5 register to the end of the history,
+       bank reservations, admission from registers, the four-entry history
+       and skip-read. Checks one operation per bank and edge, the value of
+       a watched word in every merged row, request order and no deadlock.
+     - 2 bank rows of 3 one-bit cells, words of 2 cells; runs main (2
+       banks, 2 design writes, 2 backdoor accesses), burst (2, 1, 3), wide
+       (3 banks, 1, 2) and phase (after a core reset, phase unknown)
+     - 0.87 to 6.6 million per run
+
+Both pass. The backdoor model leaves out the Gray pointers and
+synchronizers, the packing of K words in a beat, the status codes other than
+done, bad command and reset, and the ring. The row pipeline model leaves out
+the address arithmetic, SLICES, pack and unpack, accesses out of range, the
+emulation reset and the ring's descriptor cycles. Its liveness check rules
+out a deadlock but not starvation.
+
+The models found these points, and the design settles them as follows:
+
+* Design writes can hold the backdoor off indefinitely. A design stream that
+  writes a bank in every cycle blocks backdoor accesses to other rows of
+  that bank, whose rows are then written back at their read edge, and
+  backdoor writes to that bank, because of the design write for e+1. This
+  plan sets no bound on that wait, and the host sees only back-pressure. The
+  backdoor moves on as soon as that design traffic pauses. In the bench's
+  ``ordering`` run, backdoor bursts to other banks finish within 3 us while
+  a design word is written in every cycle. A bound would need a new rule,
+  for example a design slot given up after a number of refusals.
+* host_req_command has no place in the 128-bit request FIFO. The flag is
+  therefore used on the clk_host side, before the FIFO: after a reset, beats
+  are dropped there until one arrives with host_req_command high. The burst
+  engine is empty after every reset and takes the beats behind that command
+  in order.
+* Read words that are still in the pipeline at a host reset must not reach
+  the response FIFO. The row engine's backdoor response register is held in
+  reset with the core side of the backdoor, and the rule is met through the
+  reset length: an access leaves the pipeline within six core edges of its
+  read, and the shortest host reset lasts about 44 core cycles. The model
+  checks the rule without timing.
+* A backdoor read is issued only while the response FIFO has more free
+  entries than there are backdoor reads in flight, because the pipeline
+  cannot hold a read word back.
+* The fourth history entry serves only the backdoor write-back that a
+  skipped read meets, and it cannot be dropped.
+* The phase rule holds only if the phase bit is never corrected outside the
+  window after a core reset. The phase bit may change only while the phase
+  is not known, and no backdoor access is admitted before it is.
+
 Clock structure and idle power
 ------------------------------
 
@@ -441,7 +567,7 @@ Clock gates sit next to each root, one per branch.
 ===========================  ==================  ==============================
 branch                       clock               contents
 ===========================  ==================  ==============================
-u_bank[0..7]                 clk_core            the bank's macros and its write data registers
+u_bank[0..7]                 clk_core            the bank's macros, command registers and write-data register
 row engine                   clk_core            window, history, merge and unpack registers
 address unit                 clk_core            descriptor macro and address stages
 design port, core side       clk_core            ingress and egress registers
@@ -464,10 +590,15 @@ request sooner. emu_req_valid arrives 820 ps into the 1,818 ps cycle, and
 with the 55 ps uncertainty about 940 ps remain to reach the gate.
 
 The root gates of clk_core and clk_emu are built alike and balanced to one
-insertion delay, at most 380 ps at SS. Skew within each domain is held to
-60 ps with the macros' clock pins counted. Each bank's macros and the
-registers that drive them hang at the same tree level. Synthesis adds
-register-level gates below the root gates.
+insertion delay, at most 380 ps at SS. The tree as built has a mean
+insertion delay of 302.8 ps on clk_core and 301.6 ps on clk_emu at SS (run
+02_clock_tree_hold). Skew within each domain is held to 60 ps with the
+macros' clock pins counted. The macros hang on the register tree beside the
+registers that drive them, and the tree is asked for a 40 ps lead on the
+macro clock pins. The lead measured on the built tree is 8 to 25 ps on the
+clk_core macros and 28 to 31 ps on the FIFO macros, and it saves the delay
+cell that most macro inputs would otherwise need for their 50 ps hold.
+Synthesis adds register-level gates below the root gates.
 
 Idle means no design request, the backdoor and the ring quiet, and every
 clock running, because a board sits halted through most of a debug session.
@@ -489,12 +620,14 @@ Hold is the known risk of the tile. It has four sources:
 The macro inputs are counted as 33 x 74 on the 256 x 64 macros (address,
 enable, write enable, write data) and 4 x 78 on the FIFO macros (both
 addresses, both enables, write data). The FIFO write masks are tied high and
-need no hold buffer. At FF a write data register that drives a macro pin
+need no hold buffer. At FF a register that drives a macro pin
 (a few fF) has a clock-to-output delay near 40 ps. Against the 50 ps hold
 and the 8 ps uncertainty, a pin is about 18 ps short when register and macro
 see the same clock arrival. One small hold buffer (HB1xp67 to HB2xp67, 12
-to 20 ps at FF) covers most pins, 160 to 200 um2 over all of them. This is
-an estimate, because the 50 ps comes from the macros' typical Liberty.
+to 20 ps at FF) would cover most pins, 160 to 200 um2 over all of them. The
+lead on the macro clock pins (Clock structure and idle power) takes the
+place of that buffer on most pins. These figures are estimates, because the
+50 ps comes from the macros' typical Liberty.
 
 The other sources are smaller. The toggle bit is a single path and needs a
 buffer or two at most. Paths between branches see what the tree leaves of
@@ -503,18 +636,21 @@ next scan input with almost no delay, and they need buffers where
 neighbours in a chain see different clock arrivals. Lockup latches take
 care of the changes of branch.
 
-Hold buffers must stay under 7% of standard-cell area, shared out as below.
+Hold buffers must stay under 7% of standard-cell area, shared out as below
+for the 7,750 um2 of cells with scan.
 
-============  ============  ============  =============  =========================
-share         of cell area  at 7,400 um2  at 12,000 um2  expected
-============  ============  ============  =============  =========================
-macro inputs  3%            222 um2       360 um2        160 to 200 um2 (estimate)
-scan paths    2%            148 um2       240 um2
-the rest      2%            148 um2       240 um2
-total         7%            518 um2       840 um2
-============  ============  ============  =============  =========================
+============  ============  ==========
+share         of cell area  allowed
+============  ============  ==========
+macro inputs  3%            233 um2
+scan paths    2%            155 um2
+the rest      2%            155 um2
+total         7%            543 um2
+============  ============  ==========
 
-Hold is met at SS, TT and FF.
+Hold is met at SS, TT and FF. The flow repairs hold at all three corners
+together after the clock tree, and the routed layout meets hold at SS on
+extracted wires (see Floorplan).
 
 Scan
 ----
@@ -536,22 +672,24 @@ Floorplan
 
 Utilization is measured as sign-off measures it, standard cells and macros
 over the core area, on the scan netlist before the clock tree. The macros
-take 24,110 um2 (33 x 16.72 x 42.0 um and 4 x 8.36 x 28.0 um). The first
-plan assumed 12,000 um2 of cells, but the units add up to about 45,000
-cells, about 7,400 um2 with scan. The outline at 63% and 1.4:1 for both:
+take 24,110.2 um2 (33 x 16.72 x 42.0 um and 4 x 8.36 x 28.0 um), and the
+synthesized standard cells take 7,749.9 um2 with scan. The floorplan sizes
+the core from these at 63% and 1.4:1, and the arrangement below is drawn
+into whatever outline that gives. The core is never enlarged past 63%.
 
-================================================  ===================  ==================
-figure                                            12,000 um2 of cells  7,400 um2 of cells
-================================================  ===================  ==================
-cells and macros                                  36,110 um2           31,510 um2
-core at 63%                                       57,300 um2           50,000 um2
-outline at 1.4:1                                  283 x 202 um         265 x 189 um
-width left beside four banks (173.6 um)           110 um               91 um
-central band (height less two bank rows, 168 um)  34 um                21 um
-================================================  ===================  ==================
+The outline as built is derived as follows.
 
-The first synthesis fixes the outline, and the arrangement below is kept
-whatever it gives. The core is never enlarged past 63%.
+=============================================  ==================================
+figure                                         value
+=============================================  ==================================
+cells with scan, taps and macros               about 32,230 um2
+core at 63.01%                                 267.62 x 191.16 um
+bank block width (2 x 16.72 + 12)              45.44 um
+bank block height (2 x 42 + 0.54)              84.54 um
+four banks and three 5 um gaps                 196.8 um
+width left for the strips, shared 45 to 52     70.9 um (west 32.9 um, east 38.0 um)
+central band (core height less two banks)      22.1 um
+=============================================  ==================================
 
 .. list-table::
    :header-rows: 1
@@ -563,55 +701,65 @@ whatever it gives. The core is never enlarged past 63%.
    * - south row
      - banks 7 to 4, west to east, so bank 3 sits over bank 4 and bank 7
        under bank 0
-   * - central band, 21 to 34 um
+   * - central band, 22.1 um
      - row engine, between the two bank rows, over the full width
-   * - west strip
+   * - west strip, 32.9 um
      - design port at the edge, descriptor macro and address unit beside
        the band's west end, ring node at the south
-   * - east strip
+   * - east strip, 38.0 um
      - four FIFO macros stacked on the east edge with pins facing west,
        burst engine
 
-The strips share the width that the bank rows leave. In the larger outline
-that is 110 um, about 45 um west and 52 um east, with 13 um left for gaps
-between banks. In the smaller outline only 91 um are left. There the banks
-abut and the strips narrow to about 42 and 49 um. The bank blocks have no
-pins on their outer edges, and abutting them costs no routing.
-
-A rough count of the row engine (about 3,700 registers and two 512-bit
-shifters, some 2,400 um2) puts the part of the band between the bank rows
-near 65% in the smaller outline. If the band's density passes about 60%,
-the bank channels narrow from 10 to 6 um and the unpack stages and the
-backdoor response path move into the strips. We expect to need this in the
-smaller outline.
+The first floorplan had 10 um bank channels and 4 um gaps, and the plan
+named a fallback for a crowded band: channels narrowed to 6 um, with the
+unpack stages and the backdoor response path moved into the strips. Routing
+showed that the band itself was not the limit, and the fallback was not
+used. Once the read chains had brought global
+routing to zero short gcell edges (run 05_read_chains), detailed routing
+left 22 markers, all on M4 at the shared edge of the two macros of a bank
+column, whose pins could be entered only through the neighbour's
+obstruction. With a 0.54 um gap between those macros and the band at
+22.1 um, 4,094 markers were left, 72% of them on M6 over the bank rows of
+columns 1 to 3. Over the macros M6 is the only horizontal signal layer, and
+the bank logic that did not fit its 10 um channel had spilled into the gaps
+between banks and reached the macro pins over the neighbouring macros. We
+therefore widened the channels to 12 um and the gaps to 5 um. The 11 um
+comes out of the strips, which were half empty. The route then closed with
+no marker and no unrouted net, at a setup WNS of +19.9 ps and a hold WNS of
++7.7 ps at SS on extracted wires (run 06_macro_gap_channels).
 
 Bank blocks
 ~~~~~~~~~~~
 
-A bank is a 2 x 2 block of macros, 43.4 x 84 um (two 16.72 um columns and
-a 10 um channel, two 42 um rows). The macros have their pins on the west
-edge. The west column is mirrored (MY) and the east column is not (R0), so
-all four pin edges face the channel inside the block. The channel holds the
-bank's clock gate, write data registers and read gating. Its wires leave
+A bank is a 2 x 2 block of macros, 45.44 x 84.54 um. The macros have their
+pins on the west edge. The west column is mirrored (MY) and the east column
+is not (R0), so all four pin edges face the 12 um channel inside the block.
+The two macros of a column stand 0.54 um apart, because their pins reach to
+within 0.05 um of the top and bottom edges and must be entered from the
+gap. The channel holds the bank's clock gate, its command registers, the
+write-data register and the bank's link of a read chain. Its wires leave
 toward the central band on M5 and M7 over the macros, which block M1 to M4
-only. A bank needs about 530 such wires, against some 900 M5 tracks over the
-block's width. The descriptor macro is mirrored so that its pins face the
-band, and the FIFO macros are R0 with their pins facing west.
+only. A bank at the inside of a chain takes about 1,550 such wires (512
+merged bits in, 512 chain bits in and 512 out, 17 command bits), and the two
+banks that start a chain (7 and 4) about 1,040. The block's width offers
+some 900 M5 and 700 M7 tracks. The descriptor macro is mirrored so that its
+pins face the band, and the FIFO macros are R0 with their pins facing west.
 
 Pins
 ~~~~
 
-=====  ==========================================  ====  ======
-edge   interface                                   pins  layers
-=====  ==========================================  ====  ======
-west   design side, clk_emu, rst_emu_n             293   M4, M6
-east   backdoor, clk_host, rst_host_n              264   M4, M6
-south  ring, clk_ring, rst_ring_n                  70    M5, M7
-north  scan, clk_core (at the centre), rst_core_n  36    M5, M7
-=====  ==========================================  ====  ======
+=====  ==========================================  ====  =====
+edge   interface                                   pins  layer
+=====  ==========================================  ====  =====
+west   design side, clk_emu, rst_emu_n             293   M4
+east   backdoor, clk_host, rst_host_n              264   M6
+south  ring, clk_ring, rst_ring_n                  72    M5
+north  scan, clk_core (at the centre), rst_core_n  36    M5
+=====  ==========================================  ====  =====
 
-The west edge is the busiest, at 293 pins on 189 um, one pin every 0.65 um.
-That is more than ten tracks a pin on M4.
+The pins of an edge are spread over the middle 80% of it. The west edge is
+the busiest, at 293 pins on 155 um, one pin every 0.53 um or about eleven
+M4 tracks a pin.
 
 Signals are routed on M2 to M7. M8 and M9 carry power only.
 
@@ -620,9 +768,10 @@ Power grid
 
 M1 and M2 follow the standard-cell rows. M5 and M6 straps reach the macros'
 M4 supply rails, and M8 and M9 form the top mesh. Power enters from the
-package bumps above the tile, one bump per rail every 50 um, each landing on
-the M9 straps under a 16 um pad. These landing points are sign-off's power
-sources, 15 to 20 per rail on the smaller outline.
+package bumps above the tile, one bump per rail every 50 um (VSS offset by
+25 um), each landing on the M9 straps under a 16 um pad. These landing
+points are sign-off's power sources, 24 pads on VDD and 18 on VSS on this
+outline.
 
 The static IR drop must stay within 3% on each rail (19 mV at the SS supply
 of 0.63 V). The tile is one level and takes the whole 3%. The
@@ -646,7 +795,7 @@ ring port         4 ns input and output delay on clk_ring
 scan ports        40% of the period each way
 Vt                SLVT at most 32% of cells, flip-flops and clock buffers LVT
 idle power        standard-cell power in idle at most 15% of full load
-cells             80,000 planned at SLICES = 4, set by the first synthesis
+cells             no size to reach, the count follows the RTL at SLICES = 4 (see Status), ceiling 160,000
 design side       one access per clk_emu cycle, read latency at most 8 clk_emu cycles
 ================  ==========================================================================
 
@@ -670,19 +819,24 @@ create only clk_scan (10 ns) on all four clock ports. Both are in ps and fF
 and arranged by clock and by interface (``constraints/func.sdc`` and
 ``constraints/shift.sdc``).
 
-The project's own scripts measure what the sign-off command does not:
+The project's own checks measure what the sign-off command does not. Each
+prints its figure against its limit, and ``make checks-selftest`` shows each
+one failing on a faulty input.
 
-===============  ==============================
-script           measures
-===============  ==============================
-clock_tree       skew and insertion delay per domain, macro clock pins counted
-hold_buffers     hold buffer area against standard-cell area, by share
-idle ratio       idle to full-load standard-cell power, on the windows that the workload run prints
-Vt share         SLVT cells as a share of all cells
-scan shift       a shift simulation through every chain
-reset_check      four-state simulation in which no control output is unknown after reset
-floorplan check  utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers
-===============  ==============================
+=====================  ==============================
+target                 measures
+=====================  ==============================
+``check-clock``        skew and insertion delay per domain at SS, TT and FF, macro clock pins counted
+``check-hold``         hold buffer area against standard-cell area, by share
+``check-power``        idle to full-load standard-cell power, on the windows that the workload run prints
+``check-vt``           SLVT cells as a share of all cells
+``check-scan``         a shift simulation through every chain of the latest netlist
+``check-reset``        four-state simulation of the RTL in which no control output is unknown after reset
+``check-floorplan``    utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers
+=====================  ==============================
+
+On the routed layout, a gate fails on any router marker, negative slack or
+unrouted net that the list of open sign-off items does not name.
 
 The workload run of the testbench prints the design-side throughput
 (accepted requests per 1,000 clk_emu cycles with a request offered every
@@ -693,8 +847,30 @@ the power figures.
 Status
 ------
 
-The cell count and the outline follow the first synthesis, and the figures
-of this plan that rest on them (standard-cell area with scan, outline,
-strip widths, band density, hold buffer shares) are to be filled in from
-it. RTL freeze has not been declared.
+The complete RTL synthesizes at SLICES = 4 to 49,737 standard cells of
+7,007.8 um2 beside the 37 macros, with 10,198 registers and 1.1% of the
+cells SLVT.
+
+=============  ======  ==========
+unit           cells   area (um2)
+=============  ======  ==========
+row engine     21,294  2,900.2
+banks (8)      11,799  1,664.7
+host port      7,181   1,020.1
+address unit   5,180   793.4
+design port    2,008   318.5
+ring node      1,844   265.7
+scheduler      90      13.5
+other          341     31.7
+total          49,737  7,007.8
+=============  ======  ==========
+
+The other cells are the reset synchronizers and the port buffers. The
+planned 80,000 cells are not reached. SLICES stays at 4, the largest value
+that the design accepts, and no logic is added to reach a size. With scan
+the cells take 7,749.9 um2, which gives the core of 267.62 x 191.16 um at
+63.01% described under Floorplan. The flow runs through detailed routing
+with no router marker (run 06_macro_gap_channels).
+
+RTL freeze has not been declared.
 
