@@ -14,6 +14,21 @@ FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^D[HL]Lx")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND2 = re.compile(r"^AND2x")
+
+
+def from_port(design, net, port):
+    """True when the net is the port itself or a buffered copy of it"""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if port in design.port_of.get(net, []):
+            return True
+        drivers = design.drivers.get(net, [])
+        if len(drivers) != 1 or not BUFFER.match(design.cells[drivers[0][0]]):
+            return False
+        net = design.pins[drivers[0][0]].get("A")
+    return False
 
 
 def trace(design, index):
@@ -52,6 +67,11 @@ def trace(design, index):
         elif INVERTER.match(master):
             inverting = not inverting
             net = connections.get("A")
+        elif AND2.match(master) and from_port(design, connections.get("B"), "scan_mode"):
+            # scan_out is held low outside test mode by an AND with scan_mode
+            net = connections.get("A")
+        elif AND2.match(master) and from_port(design, connections.get("A"), "scan_mode"):
+            net = connections.get("B")
         else:
             raise netlist.CheckError(f"chain {index} is broken at {inst} ({master}, pin {pin})")
         if net is None:
