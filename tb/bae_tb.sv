@@ -287,7 +287,8 @@ module bae_tb;
       for (int r = 0; r < 4; r++)
         if (which[r] && (next < 0 || lengths[r] < lengths[next])) next = r;
       if (next < 0) break;
-      #(lengths[next] - elapsed);
+      // Two resets of one length come due together, and the wait for a quiet edge can then leave a negative delay
+      if (lengths[next] > elapsed) #(lengths[next] - elapsed);
       release_resets(4'(1 << next));
       elapsed = $realtime;
       elapsed -= start;
@@ -304,10 +305,11 @@ module bae_tb;
 
   // Storage plan and contents
 
-  task automatic define_memory(int memory, int width, int depth, int fold_field, owner_t owner);
+  task automatic define_memory(int memory, int width, int depth, int fold_field, owner_t owner, int base_bank = -1);
     logic [63:0] descriptor;
     bit taken;
-    descriptor = model.allocate(width, depth, fold_field, $urandom_range(BANKS - 1));
+    if (base_bank < 0) base_bank = $urandom_range(BANKS - 1);
+    descriptor = model.allocate(width, depth, fold_field, base_bank);
     if (descriptor == '0) begin
       fail($sformatf("no room for memory %0d", memory));
       return;
@@ -722,6 +724,177 @@ module bae_tb;
     return $rtoi(u_host.commands[id].count * 1000.0 / slots);
   endfunction
 
+  // Design word against backdoor words in its banks
+
+  // Banks of a word's window, high being -1 for a word that does not straddle
+  function automatic void word_banks(int memory, longint index, output int low, output int high);
+    location_t place;
+    place = model.locate(memory, index);
+    low = place.bank_low;
+    high = (place.offset + model.width(memory) > model.row_bits) ? place.bank_high : -1;
+  endfunction
+
+  function automatic void word_rows(int memory, longint index, output int low, output int high);
+    location_t place;
+    place = model.locate(memory, index);
+    low = model.global_row(place.bank_low, place.row_low);
+    high = model.global_row(place.bank_high, place.row_high);
+  endfunction
+
+  function automatic bit shares_bank(int memory, longint index, int design_low, int design_high);
+    int low;
+    int high;
+    word_banks(memory, index, low, high);
+    return low inside {design_low, design_high} || (high >= 0 && high inside {design_low, design_high});
+  endfunction
+
+  // First word of a memory that straddles two rows, skipping one whose low bank is given
+  function automatic longint straddling_word(int memory, int skip_bank = -1);
+    for (longint i = 0; i < model.depth(memory); i++) begin
+      int low;
+      int high;
+      word_banks(memory, i, low, high);
+      if (high >= 0 && low != skip_bank) return i;
+    end
+    return -1;
+  endfunction
+
+  // Single-word backdoor writes that share a bank with the design word but not its rows, taken in turn from each
+  // way in which the window halves meet. The design word is written every third cycle, so the backdoor finds free
+  // slots just before and just after a design write, and random gaps between host beats move it across them.
+  task automatic bank_shared_rows(int design_memory, longint design_index, int host_memory);
+    int design_low;
+    int design_high;
+    int rows [$];
+    longint indices [$];
+    longint groups [int][$];
+    realtime limit;
+    word_banks(design_memory, design_index, design_low, design_high);
+    begin
+      int low;
+      int high;
+      word_rows(design_memory, design_index, low, high);
+      rows.push_back(low);
+      rows.push_back(high);
+    end
+    for (longint i = 0; i < model.depth(host_memory); i++) begin
+      int low;
+      int high;
+      int pairing;
+      if (!shares_bank(host_memory, i, design_low, design_high)) continue;
+      word_rows(host_memory, i, low, high);
+      if (low inside {rows} || high inside {rows}) continue;
+      word_banks(host_memory, i, low, high);
+      pairing = {low == design_low, low == design_high, high == design_low, high == design_high};
+      groups[pairing].push_back(i);
+    end
+    while (indices.size() < 16 && groups.size() > 0) begin
+      int emptied [$];
+      foreach (groups[pairing]) begin
+        if (indices.size() < 16) indices.push_back(groups[pairing].pop_front());
+        if (groups[pairing].size() == 0) emptied.push_back(pairing);
+      end
+      foreach (emptied[e]) groups.delete(emptied[e]);
+    end
+    if (indices.size() < 6) fail($sformatf("memory %0d has only %0d words beside the design word", host_memory,
+                                           indices.size()));
+    foreach (indices[k]) begin
+      logic [127:0] words [$];
+      words.push_back(random_word());
+      void'(u_host.write_burst(host_memory, indices[k], words));
+    end
+    u_host.request_gap_percent = 25;
+    limit = $realtime + 4us;
+    while (!u_host.idle() && $realtime < limit) begin
+      if (u_emu.requests.size() < 4) begin
+        u_emu.push(1'b1, design_memory, design_index, random_word());
+        u_emu.push_idle(2);
+      end
+      @(posedge clk_emu);
+    end
+    u_host.request_gap_percent = 0;
+    design_idle();
+    host_idle();
+    u_emu.push(1'b0, design_memory, design_index);
+    foreach (indices[k]) u_emu.push(1'b0, host_memory, indices[k]);
+    void'(u_host.read_burst(host_memory, 0, model.depth(host_memory)));
+    design_idle();
+    host_idle();
+  endtask
+
+  // Backdoor bursts clear of the design word's banks must not wait for its writes. Each burst ends just before a
+  // word in those banks, so that whatever index a command leaves behind points into them.
+  task automatic bank_busy_beside(int design_memory, longint design_index, int host_memory);
+    int design_low;
+    int design_high;
+    realtime limit;
+    int bursts;
+    longint start;
+    word_banks(design_memory, design_index, design_low, design_high);
+    bursts = 0;
+    start = 0;
+    while (bursts < 8 && start < model.depth(host_memory) - 1) begin
+      longint count;
+      count = 0;
+      for (longint c = 1; c <= 4 && count == 0; c++) begin
+        if (start + c >= model.depth(host_memory)) break;
+        if (shares_bank(host_memory, start + c - 1, design_low, design_high)) break;
+        if (shares_bank(host_memory, start + c, design_low, design_high)) count = c;
+      end
+      if (count == 0) begin
+        start++;
+        continue;
+      end
+      begin
+        logic [127:0] words [$];
+        for (longint j = 0; j < count; j++) words.push_back(random_word());
+        void'(u_host.write_burst(host_memory, start, words));
+        void'(u_host.read_burst(host_memory, start, count));
+      end
+      bursts += 2;
+      start += count + 1;
+    end
+    if (bursts < 4) fail($sformatf("memory %0d leaves no bursts beside the design word", host_memory));
+    limit = $realtime + 3us;
+    while (!u_host.idle() && $realtime < limit) begin
+      if (u_emu.requests.size() < 4) u_emu.push(1'b1, design_memory, design_index, random_word());
+      @(posedge clk_emu);
+    end
+    if (!u_host.idle())
+      fail($sformatf("backdoor bursts clear of banks %0d and %0d stalled behind design writes", design_low,
+                     design_high));
+    design_idle();
+    host_idle();
+  endtask
+
+  // Every width from 1 to 128 on the same rows, written and read through both ports. Write words carry random
+  // bits above the width, and each word is read with its neighbours.
+  task automatic width_sweep(int memory);
+    logic [127:0] words [$];
+    define_memory(memory, 128, 24, 1, OWNER_HOST);
+    for (int i = 0; i < 24; i++) words.push_back(random_word());
+    void'(u_host.write_burst(memory, 0, words));
+    host_idle();
+    for (int width = 1; width <= 128; width++) begin
+      descriptor_t entry;
+      bit taken;
+      entry = model.descriptors[memory];
+      entry.width_minus_one = 7'(width - 1);
+      u_ring.write_descriptor(memory, entry, taken);
+      if (!taken) fail($sformatf("width %0d refused for memory %0d", width, memory));
+      for (int i = 0; i < 4; i++) u_emu.push(1'b1, memory, i, random_word());
+      words.delete();
+      for (int i = 0; i < 6; i++) words.push_back(random_word());
+      void'(u_host.write_burst(memory, 4, words));
+      design_idle();
+      host_idle();
+      for (int i = 0; i < 12; i++) u_emu.push(1'b0, memory, i);
+      void'(u_host.read_burst(memory, 0, 12));
+      design_idle();
+      host_idle();
+    end
+  endtask
+
   task automatic test_workload();
     int widths [3] = '{8, 32, 128};
     int counts [3] = '{1024, 1024, 512};
@@ -969,6 +1142,28 @@ module bae_tb;
     void'(u_host.read_burst(7, 8, 8));
     host_idle();
 
+    // A design word of memory 15 (two banks) against backdoor words of memory 14 (eight banks). Straddling
+    // design words from an even and from an odd row between them meet every pairing of window halves.
+    define_memory(14, 96, 96, 3, OWNER_HOST, 0);
+    define_memory(15, 96, 16, 1, OWNER_HOST, 2);
+    for (int memory = 14; memory <= 15; memory++) begin
+      words.delete();
+      for (int i = 0; i < model.depth(memory); i++) words.push_back(random_word());
+      void'(u_host.write_burst(memory, 0, words));
+    end
+    host_idle();
+    begin
+      longint even_word;
+      longint odd_word;
+      location_t place;
+      even_word = straddling_word(15);
+      place = model.locate(15, even_word);
+      odd_word = straddling_word(15, place.bank_low);
+      bank_shared_rows(15, even_word, 14);
+      bank_shared_rows(15, odd_word, 14);
+      bank_busy_beside(15, even_word, 14);
+    end
+
     check_storage("after ordering");
     check_errors("after ordering");
   endtask
@@ -1170,6 +1365,9 @@ module bae_tb;
     u_ring.wait_idle();
     u_ring.ready_percent = 100;
     check_errors("after pass-through");
+
+    width_sweep(30);
+    check_errors("after the width sweep");
 
     check_storage("after the error cases");
   endtask
