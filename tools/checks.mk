@@ -6,7 +6,7 @@ CHECK_THREADS := 2
 CHECK_PLATFORM := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 
 # Latest saved stage of the flow, and its parasitics once it is routed
-CHECK_STAGES ?= 3_place 4_cts 5_route 6_final
+CHECK_STAGES ?= 3_place 4_cts 5_route 6_final 7_eco
 CHECK_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).odb)))
 CHECK_NETLIST ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).v)))
 CHECK_LAYOUT ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).def)))

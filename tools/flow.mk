@@ -38,7 +38,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 	$(PNR) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
-	$(PNR) -log $(LOGS)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/7_eco.log; exit 1; }
+	SDC=$(ECO_SDC) $(PNR) -log $(LOGS)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/7_eco.log; exit 1; }
 	@grep -h "^eco:" $(LOGS)/7_eco.log
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
