@@ -31,7 +31,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/7_eco.gds
 eco: $(BUILD)/7_eco.odb
 
 # Content stamps
@@ -64,14 +64,17 @@ $(STAMPS)/route.sha: FORCE | $(BUILD)/4_cts.odb
 $(STAMPS)/finish.sha: FORCE | $(BUILD)/5_route.odb
 	$(call stamp,$(STAMPS)/route.sha $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/finish.tcl,)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/gds_merge.py
-	python3 scripts/gds_merge.py $(BUILD)/6_final.def $@
+$(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py $(BUILD)/7_eco.def $@
 
-# An ECO round on the final database; ECO_EDITS names a script of edits
-ECO_EDITS ?=
+# An ECO round on the final database: ECO_EDITS names a script of edits and
+# ECO_SDC the mode it is timed in. The standing round buffers the test inputs
+# and meets hold in shift mode.
+ECO_EDITS ?= flow/eco_shift.tcl
+ECO_SDC ?= constraints/shift.sdc
 export ECO_EDITS
 $(STAMPS)/eco.sha: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(STAMPS)/finish.sha $(SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl $(ECO_EDITS),)
+	$(call stamp,$(STAMPS)/finish.sha $(ECO_SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl $(ECO_EDITS),)
 
 include tools/flow.mk
 
@@ -83,7 +86,7 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-PICTURE_DEF ?= $(BUILD)/6_final.def
+PICTURE_DEF ?= $(BUILD)/7_eco.def
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
 
@@ -110,8 +113,8 @@ test: function route gate gate-selftest check-floorplan early checks-ci equiv
 
 # Bump feed points for the static drop, from the final DEF. The committed copy
 # in signoff/ must equal the one made from the layout being signed off.
-power-sources: $(BUILD)/6_final.odb
-	python3 scripts/power_sources.py $(BUILD)/6_final.def $(BUILD)/power_sources.toml
+power-sources: $(BUILD)/7_eco.odb
+	python3 scripts/power_sources.py $(BUILD)/7_eco.def $(BUILD)/power_sources.toml
 	@cmp -s $(BUILD)/power_sources.toml signoff/bae.power.toml || \
 		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
 

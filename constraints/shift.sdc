@@ -32,6 +32,11 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets held inactive
+# The tester holds every reset pin high while the chains shift, so the reset
+# synchronizers' asynchronous pins see no edge and take no removal check here.
+set_case_analysis 1 [get_ports {rst_core_n rst_emu_n rst_host_n rst_ring_n}]
+
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -22,8 +22,8 @@ proc report_stage {label} {
               [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
-# Macros stay on the register tree, with a lead taken as skew on their clock pins.
-# Their inputs need 50 ps of hold, and the lead saves a delay cell on most of them.
+# Macros stay on the register tree. A lead, if set, is taken as skew on their
+# clock pins; their inputs need 50 ps of hold, which hold repair meets otherwise.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

@@ -16,9 +16,13 @@ timing_aim_plain
 
 set block [ord::get_db_block]
 
-# Parasitics: sign-off's own where they exist, else a fresh extraction
-set spef_dir [file join [file dirname $results] signoff $design parasitics]
-if {[file isdirectory $spef_dir]} {
+# Parasitics: sign-off's own of this layout where ECO_SPEF_DIR names them, else a
+# fresh extraction
+set spef_dir ""
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+    set spef_dir $::env(ECO_SPEF_DIR)
+}
+if {$spef_dir ne "" && [file isdirectory $spef_dir]} {
     foreach corner $clock_corners {
         set spef [lindex [glob -nocomplain $spef_dir/*$corner*.spef] 0]
         if {$spef ne ""} {

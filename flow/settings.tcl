@@ -122,12 +122,15 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 set place_density 0.70
 set place_pad 1
 
-# Clock tree: LVT buffers, wires estimated on M5, macros on the register tree with a lead
+# Clock tree: LVT buffers, wires estimated on M5, macros on the register tree
 set clock_corners {SS TT FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
+# Macros are led by 40 ps on the register tree. With no lead, hold cells at the
+# macro inputs crowded the bank channels and routing left 11,569 markers; the
+# lead costs clk_core skew with the macros' clock pins counted (runs/07).
 set clock_macro_lead 40
 set clock_balanced {clk_core clk_emu}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
