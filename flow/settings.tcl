@@ -141,6 +141,9 @@ set hold_margin 0
 # Routing
 set route_adjustment 0.25
 
+# ECO
+set scan_out_buffer BUFx4_ASAP7_75t_R
+
 # Finish
 set fill_cells {
     FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
