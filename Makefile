@@ -119,8 +119,9 @@ power-sources: $(BUILD)/7_eco.odb
 		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
 
 # Sign-off from a clean build: every stage to GDS, the command and the own checks
-signoff: gds power-sources checks checks-selftest
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+signoff: gds power-sources
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; $(MAKE) checks-selftest || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -872,5 +872,9 @@ the cells take 7,749.9 um2, which gives the core of 267.62 x 191.16 um at
 63.01% described under Floorplan. The flow runs through detailed routing
 with no router marker (run 06_macro_gap_channels).
 
-RTL freeze has not been declared.
+The first full pass reached GDS and a whole sign-off in both modes (run
+08_eco_signoff), and RTL freeze is declared on that RTL. The frozen outline
+is a die of 269.784 x 193.32 um (52,154.6 um2) and a core of 267.624 x
+191.16 um (51,159.0 um2), with 49,737 cells after synthesis. An RTL change
+from here needs a reason from a report, a review finding or a failing test.
 

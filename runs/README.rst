@@ -73,3 +73,75 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - not routed
      - not routed
      - 33,258
+   * - 05_read_chains, read chains and bank write-data registers
+     - detailed routing
+     - +17.0 ps (extracted)
+     - 0
+     - +2.1 ps
+     - 0 gcell edges short
+     - 22
+     - not read
+   * - 06_macro_gap_channels, gap 1.08 um
+     - global routing (failed)
+     - not reached
+     - not reached
+     - not reached
+     - 4 gcell edges short
+     - not routed
+     - not read
+   * - 06_macro_gap_channels, gap 0.54 um
+     - detailed routing
+     - +1.7 ps (extracted)
+     - 0
+     - +4.6 ps
+     - 25 gcell edges short
+     - 4,094
+     - not read
+   * - 06_macro_gap_channels, 12 um channels
+     - detailed routing
+     - +19.9 ps (extracted)
+     - 0
+     - +7.7 ps
+     - closes
+     - 0
+     - 33,467
+   * - 07_first_signoff, sign-off of run 06
+     - sign-off
+     - +31.9 ps func SS
+     - 0
+     - +8.2 ps func FF, -140.0 ps shift SS
+     - closes
+     - 0 (deck: 0)
+     - 33,093 (cells 8,983 without fill and taps)
+   * - 07_first_signoff, no macro lead
+     - detailed routing
+     - +36.8 ps (extracted)
+     - 0
+     - +8.7 ps
+     - closes
+     - 11,569
+     - not read
+   * - 07_first_signoff, shift ECO on run 06
+     - ECO
+     - func not timed
+     - 0
+     - +7.7 ps shift
+     - closes
+     - 0
+     - not read
+   * - 08_eco_signoff, sign-off after the shift ECO
+     - sign-off
+     - +25.3 ps func SS
+     - 0
+     - +8.2 ps func FF, shift met
+     - closes
+     - 0 (deck: 0)
+     - 33,229 (cells 9,119 without fill and taps)
+   * - 08_eco_signoff, ECO with a 40% slew margin
+     - ECO
+     - not timed
+     - 0
+     - +7.7 ps shift
+     - closes
+     - 37
+     - not read
