@@ -91,7 +91,7 @@ var
   -- checker: once set, no further resets
   resets_off: boolean;
 
--- FIFO helpers
+-- FIFO procedures
 
 procedure push_request(beat: request_beat_t);
 begin
@@ -173,7 +173,7 @@ begin
   return !host_side_reset & (notice_pending | response_count > 0);
 end;
 
--- Engine helpers
+-- Engine procedures
 
 procedure clear_command();
 begin
