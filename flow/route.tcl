@@ -30,6 +30,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# The incremental route keeps the repaired nets' first paths and can end far more
+# crowded than the first route, so every net is routed again around the congestion
+global_route -congestion_report_file $reports/5_route_congestion_repaired.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_stage repaired
 
