@@ -767,11 +767,20 @@ Power grid
 ----------
 
 M1 and M2 follow the standard-cell rows. M5 and M6 straps reach the macros'
-M4 supply rails, and M8 and M9 form the top mesh. Power enters from the
-package bumps above the tile, one bump per rail every 50 um (VSS offset by
-25 um), each landing on the M9 straps under a 16 um pad. These landing
-points are sign-off's power sources, 24 pads on VDD and 18 on VSS on this
-outline.
+M4 supply rails, M7 steps up, and M8 and M9 form the top mesh. Power enters
+from the package bumps above the tile, one bump per rail every 50 um in both
+directions. VDD and VSS bumps share their rows and alternate along them 25 um
+apart, and the pattern is centred on the die. Each bump lands on a 16 um pad,
+which feeds every M9 strap of its net that lies under it. These landing
+points are sign-off's power sources, 24 pads on VDD and 20 on VSS on this
+outline, generated from the final DEF by scripts/power_sources.py.
+
+M8 and M9 are thin for top layers (0.4 ohm a square in the kit's
+extraction), so the mesh carries most of the drop between the bumps. Its
+straps are 1.8 um wide, just under the deck's 2 um maximum, with one strap of
+each net every 12.5 um. That gives each net 14% of both layers, against 6.4%
+with the 1.6 um straps every 25 um of the first layouts, and one or two
+straps of its net under every pad.
 
 The static IR drop must stay within 3% on each rail (19 mV at the SS supply
 of 0.63 V). The tile is one level and takes the whole 3%. The
