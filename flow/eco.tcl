@@ -49,11 +49,118 @@ proc pin_places {} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
         }
         dict set places [$net getName] $pins
     }
     return $places
+}
+
+# Cells by their master and place
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $places
+}
+
+# Signal nets of the cells that overlap the given cells, widened by a margin.
+# Cells are bucketed by columns of 2 um to keep the search short.
+proc nets_beside {insts margin} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set column [expr {2 * $dbu}]
+    set pad [expr {round($margin * $dbu)}]
+    set buckets [dict create]
+    foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        for {set c [expr {[$box xMin] / $column}]} {$c <= [$box xMax] / $column} {incr c} {
+            dict lappend buckets $c $inst
+        }
+    }
+    set nets [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $pad}]
+        set y0 [expr {[$box yMin] - $pad}]
+        set x1 [expr {[$box xMax] + $pad}]
+        set y1 [expr {[$box yMax] + $pad}]
+        for {set c [expr {$x0 / $column}]} {$c <= $x1 / $column} {incr c} {
+            if {![dict exists $buckets $c]} {
+                continue
+            }
+            foreach other [dict get $buckets $c] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# One round: the edits with unchanged cells held in place, then an incremental
+# route of every net whose pins changed or moved. The nets of cells beside a
+# resized or moved cell are rerouted too: their pin access wires on M1 can lie
+# where the changed cell's pins now are, and the router keeps an unchanged net's
+# wires.
+proc eco_round {label edits} {
+    set before [pin_places]
+    set cells_before [cell_places]
+    global_route -start_incremental
+
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+    uplevel #0 $edits
+    detailed_placement
+    foreach name $locked {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set changed {}
+    dict for {name place} $cells_before {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation]] ne $place} {
+            lappend changed $inst
+        }
+    }
+    set beside [dict create]
+    foreach net [nets_beside $changed 0.5] {
+        dict set beside [$net getName] 1
+    }
+
+    set after [pin_places]
+    set touched 0
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]
+            || [dict exists $beside $name]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    puts "eco: $label, [llength $changed] cells resized or moved, $touched nets rerouted"
+    global_route -end_incremental
+    lassign [split $::signal_layers -] bottom top
+    detailed_route -output_drc $::reports/7_eco_drc_$label.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 }
 
 foreach inst [$block getInsts] {
@@ -61,46 +168,117 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-set before [pin_places]
-global_route -start_incremental
-
-# Unchanged cells stay where they are; only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
-    }
-}
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-    source $::env(ECO_EDITS)
+    eco_round edits [list source $::env(ECO_EDITS)]
 } else {
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
-}
-detailed_placement
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
+    eco_round edits {
+        repair_timing -setup
+        repair_timing -hold -hold_margin $hold_margin
     }
 }
 
-set after [pin_places]
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Drivers of the pins over their slew limit, by a report on the present parasitics
+proc slew_drivers {} {
+    set report [file join $::reports 7_eco_slew.txt]
+    report_check_types -max_slew -violators > $report
+    set stream [open $report]
+    set drivers {}
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
         }
-        incr touched
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+        }
+    }
+    close $stream
+    return [lsort -unique $drivers]
+}
+
+# A faster Vt of the same cell has the same layout, so the swap needs no routing.
+# Registers and clock cells stay LVT.
+proc swap_slew_drivers_vt {} {
+    set swapped 0
+    foreach inst [slew_drivers] {
+        set master [$inst getMaster]
+        if {[$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set name [$master getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base vt]} {
+            continue
+        }
+        set faster [dict get {R L L SL} $vt]
+        set choice [[ord::get_db] findMaster ${base}_ASAP7_75t_$faster]
+        if {$choice ne "NULL"} {
+            replace_cell $inst [$choice getName]
+            puts "eco: [$inst getName] $name to [$choice getName]"
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
+# Nets that route far longer than their pins lie apart pass through repair,
+# which sizes on wire estimates. Their buffer or inverter is changed for one of
+# twice the drive.
+proc upsize_slew_drivers {} {
+    foreach inst [slew_drivers] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive -> vt]} {
+            puts "eco: $name ($master) is no buffer or inverter and keeps its size"
+            continue
+        }
+        set choice ""
+        set choice_drive 0
+        foreach library [[ord::get_db] getLibs] {
+            foreach candidate [$library getMasters] {
+                set candidate_name [$candidate getName]
+                if {[regexp "^${kind}x(\\d+)f?_ASAP7_75t_${vt}\$" $candidate_name -> candidate_drive]
+                    && $candidate_drive >= 2 * $drive
+                    && ($choice eq "" || $candidate_drive < $choice_drive)} {
+                    set choice $candidate_name
+                    set choice_drive $candidate_drive
+                }
+            }
+        }
+        if {$choice ne ""} {
+            replace_cell $inst $choice
+            puts "eco: $name $master to $choice"
+        }
     }
 }
-puts "eco: $touched nets rerouted"
-global_route -end_incremental
-lassign [split $signal_layers -] bottom top
-detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+# Slew on the routed wires. Buffers that a round places on the earlier parasitics
+# can end on longer routes. Drivers over the limit first get a faster Vt, twice
+# at most, then up to three rounds of repair take what is left.
+extraction_rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+for {set step 1} {$step <= 2} {incr step} {
+    set slew_misses [sta::max_slew_violation_count]
+    puts "eco: $slew_misses pins over their slew limit before Vt step $step"
+    if {$slew_misses == 0 || [swap_slew_drivers_vt] == 0} {
+        break
+    }
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set slew_misses [sta::max_slew_violation_count]
+    puts "eco: $slew_misses pins over their slew limit before slew round $round"
+    if {$slew_misses == 0} {
+        break
+    }
+    eco_round slew$round {
+        upsize_slew_drivers
+        repair_design
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    extract_parasitics -for_timing
+}
 
 filler_placement $fill_cells
 global_connect
@@ -112,3 +290,4 @@ write_verilog $results/7_eco.v
 extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage after
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit at the end"
