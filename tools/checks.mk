@@ -11,7 +11,9 @@ CHECK_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(sta
 CHECK_NETLIST ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).v)))
 CHECK_LAYOUT ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).def)))
 CHECK_TREE_DB ?= $(lastword $(wildcard $(foreach stage,$(filter-out 3_place,$(CHECK_STAGES)),$(BUILD)/$(stage).odb)))
-CHECK_SPEF ?= $(or $(lastword $(wildcard $(BUILD)/5_route.spef $(BUILD)/6_final.spef)),estimate)
+# Sign-off's own extraction when it has run, one file a corner (% stands for it)
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+CHECK_SPEF ?= $(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),$(SIGNOFF_PARASITICS)/%.spef,$(or $(lastword $(wildcard $(BUILD)/5_route.spef $(BUILD)/6_final.spef)),estimate))
 CHECK_STITCH_LOG ?= $(LOGS)/3_place.log
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_DB ?= $(CHECK_DB)
@@ -67,7 +69,7 @@ check-hold:
 
 # Clock tree at each corner, one session each: database, SDC, parasitics, clocks, folder
 clock_tree = mkdir -p $(5); status=0; for corner in $(CHECK_CORNERS); do \
-		CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(3) CHECK_CLOCKS="$(4)" CHECK_CORNER=$$corner \
+		CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_SPEF=$$(echo "$(3)" | sed "s/%/$$corner/") CHECK_CLOCKS="$(4)" CHECK_CORNER=$$corner \
 			$(CHECK_PNR) scripts/clock_tree.tcl > $(5)/$$corner.log 2>&1; \
 		$(LOG_CHECK) $(5)/$$corner.log --status $$? \
 			--expect $(foreach clock,$(4),clock_skew_$(clock)_$${corner}_ps) || status=1; \
@@ -114,7 +116,7 @@ $(POWER)/workload.vcd: $(CELL_MODELS) $(POWER_NETLIST) $(RTL_FILES) $(BENCH_FILE
 	@test -s $@ || { echo "CHECK idle_power_ratio_pct none 15 FAIL"; tail -5 $(POWER)/gate_workload.log; exit 1; }
 
 # Power ratio session: database, windows file, log
-power_ratio = CHECK_DB=$(1) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(CHECK_SPEF) CHECK_VCD=$(POWER)/workload.vcd \
+power_ratio = CHECK_DB=$(1) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(subst %,TT,$(CHECK_SPEF)) CHECK_VCD=$(POWER)/workload.vcd \
 		CHECK_SCOPE=bae_tb/dut CHECK_WINDOWS="$$(cat $(2))" CHECK_WORK=$(dir $(3)) \
 		$(CHECK_PNR) scripts/power_ratio.tcl > $(3) 2>&1; \
 	$(LOG_CHECK) $(3) --status $$? --expect idle_power_ratio_pct
