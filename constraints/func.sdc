@@ -86,12 +86,14 @@ set_output_delay {*}$test_clock -max 363.6 $test_outputs
 set_output_delay {*}$test_clock -min 0 $test_outputs
 
 # scan_in reaches only the scan input of the first flop of each chain, which
-# the flop ignores while scan_en is low. The chains start in every clock
-# domain, so these paths are bounded like a crossing, to one clk_core period
-# with hold unchecked, and are timed in full in shift mode.
-set scan_inputs [get_ports scan_in*]
-set_max_delay 909 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
+# the flop ignores while scan_en is low. Chains 0 to 12 start on clk_core, so
+# their inputs keep the port budget above. Chains 13 to 15 start on clk_emu,
+# clk_host and clk_ring, so their inputs are bounded like a crossing, to one
+# clk_core period with hold unchecked. Every chain is timed in full in shift
+# mode.
+set crossing_scan_inputs [get_ports {scan_in[13] scan_in[14] scan_in[15]}]
+set_max_delay 909 -ignore_clock_latency -from $crossing_scan_inputs
+set_false_path -hold -from $crossing_scan_inputs
 
 # Reset pins
 # The four resets are asynchronous at the pins. With scan_mode low they reach
