@@ -49,26 +49,29 @@ estimate_parasitics -placement
 report_stage tree
 
 # clk_core and clk_emu meet at the pins with aligned edges, so their trees must have
-# one insertion delay: the earlier one gets buffers at its root until they match
+# one insertion delay, and in shift all four trees take the scan clock. Each tree
+# gets buffers at its root until it is within the tolerance of the latest one.
 proc clock_root_net {clock} {
     [[ord::get_db_block] findBTerm $clock] getNet
 }
+set slow [lindex $clock_corners 0]
+set balance_target 0.0
+foreach clock $clock_balanced {
+    set balance_target [expr {max($balance_target, [mean_clock_arrival $clock $slow])}]
+}
 set balance_count 0
-for {set round 0} {$round < 20} {incr round} {
-    set latency {}
-    foreach clock $clock_balanced {
-        dict set latency $clock [mean_clock_arrival $clock [lindex $clock_corners 0]]
+foreach clock $clock_balanced {
+    for {set round 0} {$round < 20} {incr round} {
+        set latency [mean_clock_arrival $clock $slow]
+        if {$balance_target - $latency < $clock_balance_tolerance} {
+            break
+        }
+        insert_buffer -net [clock_root_net $clock] -buffer_cell $clock_balance_buffer \
+            -buffer_name clock_balance_${clock}_$round -net_name clock_balance_${clock}_$round
+        incr balance_count
+        estimate_parasitics -placement
     }
-    lassign [lsort -real -stride 2 -index 1 $latency] early early_latency late late_latency
-    puts [format "cts: mean latency %s %.1f ps, %s %.1f ps" $early $early_latency $late $late_latency]
-    if {$late_latency - $early_latency < $clock_balance_tolerance} {
-        break
-    }
-    set net [clock_root_net $early]
-    insert_buffer -net $net -buffer_cell $clock_balance_buffer \
-        -buffer_name clock_balance_${early}_$round -net_name clock_balance_${early}_$round
-    incr balance_count
-    estimate_parasitics -placement
+    puts [format "cts: %s mean latency %.1f ps against %.1f ps" $clock $latency $balance_target]
 }
 puts "cts: $balance_count buffers to balance $clock_balanced"
 detailed_placement
@@ -90,7 +93,6 @@ report_stage repaired
 puts "cts: $hold_cells_added hold cells"
 
 # Macro clock arrivals against their clock's registers, at the slow corner
-set slow [lindex $clock_corners 0]
 foreach clock {clk_core clk_host} {
     set mean [mean_clock_arrival $clock $slow]
     set leads {}

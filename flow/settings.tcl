@@ -132,7 +132,10 @@ set clock_max_skew 40
 # macro inputs crowded the bank channels and routing left 11,569 markers; the
 # lead costs clk_core skew with the macros' clock pins counted (runs/07).
 set clock_macro_lead 40
-set clock_balanced {clk_core clk_emu}
+# In shift the scan clock enters all four trees, so chains and paths between
+# domains see the difference of their latencies. clk_host and clk_ring, whose
+# trees are short, are balanced to clk_core and clk_emu at their roots.
+set clock_balanced {clk_core clk_emu clk_host clk_ring}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
