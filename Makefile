@@ -67,14 +67,19 @@ $(STAMPS)/finish.sha: FORCE | $(BUILD)/5_route.odb
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb scripts/gds_merge.py
 	python3 scripts/gds_merge.py $(BUILD)/7_eco.def $@
 
-# An ECO round on the final database: ECO_EDITS names a script of edits and
-# ECO_SDC the mode it is timed in. The standing round buffers the test inputs
-# and meets hold in shift mode.
+# ECO rounds on the final database: ECO_EDITS names a script of edits and ECO_SDC
+# the mode it is timed in. The clock round, in functional mode, evens the macros'
+# clock arrivals against the registers and meets hold again. The standing shift
+# round after it buffers the test inputs, meets hold in shift mode and repairs
+# slew on the routed wires.
+$(STAMPS)/eco_clock.sha: FORCE | $(BUILD)/6_final.odb
+	$(call stamp,$(STAMPS)/finish.sha constraints/func.sdc flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl flow/eco_clock.tcl,)
+
 ECO_EDITS ?= flow/eco_shift.tcl
 ECO_SDC ?= constraints/shift.sdc
 export ECO_EDITS
-$(STAMPS)/eco.sha: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(STAMPS)/finish.sha $(ECO_SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl $(ECO_EDITS),)
+$(STAMPS)/eco.sha: FORCE | $(BUILD)/7_clock.odb
+	$(call stamp,$(STAMPS)/eco_clock.sha $(ECO_SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl $(ECO_EDITS),)
 
 include tools/flow.mk
 

@@ -6,7 +6,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_kit $clock_corners
-read_db $results/6_final.odb
+set eco_from 6_final
+if {[info exists ::env(ECO_FROM)]} {
+    set eco_from $::env(ECO_FROM)
+}
+set eco_to 7_eco
+if {[info exists ::env(ECO_TO)]} {
+    set eco_to $::env(ECO_TO)
+}
+read_db $results/$eco_from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_values
@@ -160,7 +168,7 @@ proc eco_round {label edits} {
     puts "eco: $label, [llength $changed] cells resized or moved, $touched nets rerouted"
     global_route -end_incremental
     lassign [split $::signal_layers -] bottom top
-    detailed_route -output_drc $::reports/7_eco_drc_$label.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+    detailed_route -output_drc $::reports/${::eco_to}_drc_$label.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 }
 
 foreach inst [$block getInsts] {
@@ -179,7 +187,7 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 
 # Drivers of the pins over their slew limit, by a report on the present parasitics
 proc slew_drivers {} {
-    set report [file join $::reports 7_eco_slew.txt]
+    set report [file join $::reports ${::eco_to}_slew.txt]
     report_check_types -max_slew -violators > $report
     set stream [open $report]
     set drivers {}
@@ -254,27 +262,60 @@ proc upsize_slew_drivers {} {
     }
 }
 
-# Slew on the routed wires. Buffers that a round places on the earlier parasitics
-# can end on longer routes. Drivers over the limit first get a faster Vt, twice
-# at most, then up to three rounds of repair take what is left.
+# Slew on the routed wires, in the shift round. Buffers that a round places on
+# the earlier parasitics can end on longer routes. Drivers over the limit first
+# get a faster Vt, twice at most, then up to three rounds of repair take what is
+# left. The round in functional mode leaves this to the shift round, since
+# scan_en keeps its slew until that round buffers it.
+set slew_steps 2
+set slew_rounds 3
+if {[info exists ::env(ECO_SLEW)] && !$::env(ECO_SLEW)} {
+    set slew_steps 0
+    set slew_rounds 0
+}
+
+# scan_mode and scan_en switch in the other mode, and sign-off limits the slew
+# of their nets in both, so their case analysis is lifted while slew is judged.
+# The shift constraints hold both at 1.
+set test_inputs [get_ports {scan_mode scan_en}]
+proc slew_misses {} {
+    unset_case_analysis $::test_inputs
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 1 $::test_inputs
+    return $count
+}
+proc without_test_constants {script} {
+    unset_case_analysis $::test_inputs
+    uplevel #0 $script
+    set_case_analysis 1 $::test_inputs
+}
+
 extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing
-for {set step 1} {$step <= 2} {incr step} {
-    set slew_misses [sta::max_slew_violation_count]
-    puts "eco: $slew_misses pins over their slew limit before Vt step $step"
-    if {$slew_misses == 0 || [swap_slew_drivers_vt] == 0} {
+for {set step 1} {$step <= $slew_steps} {incr step} {
+    set misses [slew_misses]
+    puts "eco: $misses pins over their slew limit before Vt step $step"
+    if {$misses == 0} {
+        break
+    }
+    without_test_constants {
+        set swapped [swap_slew_drivers_vt]
+    }
+    if {$swapped == 0} {
         break
     }
 }
-for {set round 1} {$round <= 3} {incr round} {
-    set slew_misses [sta::max_slew_violation_count]
-    puts "eco: $slew_misses pins over their slew limit before slew round $round"
-    if {$slew_misses == 0} {
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+    set misses [slew_misses]
+    puts "eco: $misses pins over their slew limit before slew round $round"
+    if {$misses == 0} {
         break
     }
     eco_round slew$round {
-        upsize_slew_drivers
-        repair_design
+        without_test_constants {
+            upsize_slew_drivers
+            repair_design
+        }
         repair_timing -hold -hold_margin $hold_margin
     }
     extract_parasitics -for_timing
@@ -283,11 +324,12 @@ for {set round 1} {$round <= 3} {incr round} {
 filler_placement $fill_cells
 global_connect
 
-write_db $results/7_eco.odb
-write_def $results/7_eco.def
-write_verilog $results/7_eco.v
+write_db $results/$eco_to.odb
+write_def $results/$eco_to.def
+write_verilog $results/$eco_to.v
 
 extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage after
+unset_case_analysis $test_inputs
 puts "eco: [sta::max_slew_violation_count] pins over their slew limit at the end"
