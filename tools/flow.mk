@@ -37,8 +37,13 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 	$(PNR) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 
+$(BUILD)/7_clock.odb: $(STAMPS)/eco_clock.sha
+	SDC=constraints/func.sdc ECO_EDITS=flow/eco_clock.tcl ECO_FROM=6_final ECO_TO=7_clock ECO_SLEW=0 \
+		$(PNR) -log $(LOGS)/7_clock.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/7_clock.log; exit 1; }
+	@grep -h "^eco:" $(LOGS)/7_clock.log
+
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
-	SDC=$(ECO_SDC) $(PNR) -log $(LOGS)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/7_eco.log; exit 1; }
+	SDC=$(ECO_SDC) ECO_FROM=7_clock ECO_TO=7_eco $(PNR) -log $(LOGS)/7_eco.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/7_eco.log; exit 1; }
 	@grep -h "^eco:" $(LOGS)/7_eco.log
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
