@@ -233,7 +233,8 @@ proc swap_slew_drivers_vt {} {
 
 # Nets that route far longer than their pins lie apart pass through repair,
 # which sizes on wire estimates. Their buffer or inverter is changed for one of
-# twice the drive.
+# twice the drive, and freed from the round's lock so that placement can make
+# room for its larger footprint.
 proc upsize_slew_drivers {} {
     foreach inst [slew_drivers] {
         set name [$inst getName]
@@ -257,6 +258,7 @@ proc upsize_slew_drivers {} {
         }
         if {$choice ne ""} {
             replace_cell $inst $choice
+            $inst setPlacementStatus PLACED
             puts "eco: $name $master to $choice"
         }
     }
