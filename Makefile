@@ -20,7 +20,7 @@ export REPORTS := $(abspath $(REPORTS))
 STAGES := synth floorplan pdn place cts route finish
 FLOW_STAGE ?= route
 
-.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture check-floorplan early function gate gate-selftest power-sources test signoff clean-flow FORCE
+.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture doc-picture check-floorplan early function gate gate-selftest power-sources test signoff clean-flow FORCE
 all: flow
 flow: $(FLOW_STAGE)
 
@@ -94,6 +94,11 @@ early: $(BUILD)/3_place.def
 PICTURE_DEF ?= $(BUILD)/7_eco.def
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
+
+# The README's picture of the final layout, 640 pixels wide in 256 colours (ImageMagick)
+doc-picture: $(BUILD)/7_eco.def
+	python3 scripts/picture.py --no-power --width 640 $(BUILD)/7_eco.def $(REPORTS)/layout_doc.png
+	convert $(REPORTS)/layout_doc.png -colors 256 PNG8:doc/layout.png
 
 # Function: lock, design, bench, coverage and mutants
 function:
