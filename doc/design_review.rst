@@ -117,8 +117,11 @@ in every testbench run.
        left the macro clocks between 19 ps late and 50 ps early depending
        on the corner, so the flow asks the tree for a 40 ps lead after all.
        It builds 8 to 25 ps on the clk_core macros (run
-       02_clock_tree_hold). The skew check counts the macro clock pins, so
-       the lead is measured against the 60 ps.
+       02_clock_tree_hold). On routed wires the lead grew and spread, and
+       clk_core missed the 60 ps with the macros counted, so a functional
+       ECO round now delays each macro clock pin to within 53 ps of the
+       latest register and repairs hold on the macro inputs: 53.4 ps at SS
+       (run 09_grid_clock_rounds).
      - ``make check-hold``, ``make check-clock`` (macro clock pins counted)
    * - R10
      - The cell ceiling in the limits is twice the planned size, above what

@@ -590,14 +590,18 @@ request sooner. emu_req_valid arrives 820 ps into the 1,818 ps cycle, and
 with the 55 ps uncertainty about 940 ps remain to reach the gate.
 
 The root gates of clk_core and clk_emu are built alike and balanced to one
-insertion delay, at most 380 ps at SS. The tree as built has a mean
-insertion delay of 302.8 ps on clk_core and 301.6 ps on clk_emu at SS (run
-02_clock_tree_hold). Skew within each domain is held to 60 ps with the
-macros' clock pins counted. The macros hang on the register tree beside the
-registers that drive them, and the tree is asked for a 40 ps lead on the
-macro clock pins. The lead measured on the built tree is 8 to 25 ps on the
-clk_core macros and 28 to 31 ps on the FIFO macros, and it saves the delay
-cell that most macro inputs would otherwise need for their 50 ps hold.
+insertion delay, at most 380 ps at SS. clk_host and clk_ring have no
+insertion limit, but in shift the scan clock enters all four trees, so the
+tree step gives each tree buffers at its root until it is within 10 ps of
+the latest one (about 300 ps at SS). Skew within each domain is held to
+60 ps with the macros' clock pins counted. The macros hang on the register
+tree beside the registers that drive them, and the tree is asked for a 40 ps
+lead on the macro clock pins, which saves the delay cell that most macro
+inputs would otherwise need for their 50 ps hold. On routed wires the lead
+comes out larger and uneven (50 to 90 ps against the latest register), so a
+first ECO round, timed in functional mode, puts delay buffers beside each
+macro clock pin that arrives more than 53 ps ahead of the latest register
+and then repairs hold on the macro inputs (runs/09_grid_clock_rounds.rst).
 Synthesis adds register-level gates below the root gates.
 
 Idle means no design request, the backdoor and the ring quiet, and every
@@ -886,4 +890,9 @@ The first full pass reached GDS and a whole sign-off in both modes (run
 is a die of 269.784 x 193.32 um (52,154.6 um2) and a core of 267.624 x
 191.16 um (51,159.0 um2), with 49,737 cells after synthesis. An RTL change
 from here needs a reason from a report, a review finding or a failing test.
+
+The layout built from commit 33c14fa, with the denser top mesh, the balanced
+trees and both ECO rounds, passes the whole sign-off in both modes
+(``SIGNOFF PASS``, 28 checks) and every own check (run
+09_grid_clock_rounds).
 

@@ -145,3 +145,35 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - closes
      - 37
      - not read
+   * - 09_grid_clock_rounds, sign-off of 806d115 (denser top mesh, ECO slew steps)
+     - sign-off
+     - -38.0 ps func SS (scan_in[7])
+     - -156 ps
+     - +2.7 ps func FF
+     - closes
+     - 0 (deck: 0)
+     - 33,282 (cells 9,171 without fill and taps)
+   * - 09_grid_clock_rounds, sign-off of fa8e003 (scan_in port budget)
+     - sign-off
+     - -26.1 ps func SS (u_ring.core_index_q)
+     - -75 ps
+     - +3.5 ps func FF
+     - closes
+     - 0 (deck: 0)
+     - 33,280 (cells 9,170 without fill and taps)
+   * - 09_grid_clock_rounds, 20 ps macro lead
+     - detailed routing (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - closes
+     - 10,491 in the sixth iteration
+     - not read
+   * - 09_grid_clock_rounds, sign-off of 33c14fa (balanced trees, clock round)
+     - sign-off, SIGNOFF PASS
+     - +31.0 ps func SS
+     - 0
+     - +1.8 ps func FF, shift +8.3 ps FF
+     - closes
+     - 0 (deck: 0)
+     - 33,240 (cells 9,130 without fill and taps)
