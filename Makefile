@@ -95,7 +95,7 @@ PICTURE_DEF ?= $(BUILD)/7_eco.def
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
 
-# The README's picture of the final layout, 640 pixels wide in 256 colours (ImageMagick)
+# The README's picture of the final layout, 640 pixels wide in 256 colors (ImageMagick)
 doc-picture: $(BUILD)/7_eco.def
 	python3 scripts/picture.py --no-power --width 640 $(BUILD)/7_eco.def $(REPORTS)/layout_doc.png
 	convert $(REPORTS)/layout_doc.png -colors 256 PNG8:doc/layout.png
