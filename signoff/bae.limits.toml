@@ -1,7 +1,7 @@
 # Busia-BAE tile, one flat level on ASAP7. The specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 160000                    # ceiling: twice the planned 80,000
+cells = 100000                    # ceiling: twice the corrected planned size of about 50,000
 
 [limits]
 ir_drop_pct = 3.0
@@ -93,3 +93,10 @@ min = 1000
 [[goal]]
 figure = "bench_read_latency_emu_cycles"
 max = 8
+
+# Outline frozen at RTL freeze: a die of 269.784 x 193.32 um, 1.4:1, from 63%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 52154
+max = 52155
