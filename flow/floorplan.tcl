@@ -73,43 +73,25 @@ set bank_rows [expr {($slices + 1) / 2}]
 set bank_width [expr {2 * $ram_width + $bank_channel}]
 set bank_height [expr {$bank_rows * $ram_height + ($bank_rows - 1) * $stack_gap}]
 
-# Die, core and rows for an area. A proc because the taps' share is only
-# known after a first pass, which is then undone.
-proc lay_rows {core_area} {
-    global block site site_width row_height aspect_ratio core_margin
-    global core_width core_height core_x0 core_y0 core_x1 core_y1
-    set height [expr {sqrt($core_area / $aspect_ratio)}]
-    set rows [expr {int(round($height / $row_height))}]
-    set sites [expr {int(round($height * $aspect_ratio / $site_width))}]
-    set core_width [expr {$sites * $site_width}]
-    set core_height [expr {$rows * $row_height}]
-    set core_x0 $core_margin
-    set core_y0 $core_margin
-    set core_x1 [expr {$core_x0 + $core_width}]
-    set core_y1 [expr {$core_y0 + $core_height}]
-    foreach row [$block getRows] {
-        odb::dbRow_destroy $row
-    }
-    foreach grid [$block getTrackGrids] {
-        odb::dbTrackGrid_destroy $grid
-    }
-    initialize_floorplan -site $site \
-        -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
-        -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-
-    # Tracks of the kit. M2 has five tracks inside each row and two on its edges.
-    make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-    foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-        make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch $row_height
-    }
-    make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-    make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
-    make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
-    make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
-    make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
-    make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
-    make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+# Die, core, rows and the kit's tracks. M2 has five tracks inside each row and two on its edges.
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+foreach grid [$block getTrackGrids] {
+    odb::dbTrackGrid_destroy $grid
 }
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch $row_height
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
 
 proc place_macros {} {
     global banks descriptor fifo slices bank_width bank_height bank_gap bank_channel strip_shares
@@ -160,42 +142,14 @@ proc place_macros {} {
     }
 }
 
-proc place_taps {} {
-    global tap_master tap_distance macro_halo
-    lassign $macro_halo halo_x halo_y
-    tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-        -halo_width_x $halo_x -halo_width_y $halo_y
-}
+place_macros
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
-proc undo_pass {} {
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $::tap_master} {
-            odb::dbInst_destroy $inst
-        } elseif {[[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus NONE
-        }
-    }
-}
-
-proc tap_area {} {
-    set count 0
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $::tap_master} {
-            incr count
-        }
-    }
-    expr {$count * $::tap_area}
-}
-
-# First pass with the cells alone, second with the taps that the first one needed
 set taps 0.0
-foreach pass {1 2} {
-    lay_rows [expr {($cell_area + $taps + $macro_area) / $target_utilization}]
-    place_macros
-    place_taps
-    set taps [tap_area]
-    if {$pass == 1} {
-        undo_pass
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        set taps [expr {$taps + $tap_area}]
     }
 }
 set utilization [expr {($cell_area + $taps + $macro_area) / ($core_width * $core_height)}]
@@ -216,8 +170,7 @@ proc port_order {names} {
     }}} $names
 }
 
-set die_width [expr {$core_x1 + $core_margin}]
-set die_height [expr {$core_y1 + $core_margin}]
+lassign $die_area - - die_width die_height
 set placed {}
 foreach {edge layer patterns} $pin_edges {
     set names {}

@@ -71,10 +71,10 @@ proc set_wire_values {} {
 }
 
 # Floorplan
-# Utilization counts standard cells, taps and macros over the core, as sign-off does.
-set target_utilization 0.63
-set aspect_ratio 1.4
-set core_margin 1.08
+# The outline is frozen at RTL freeze, since chip integration has placed it. It
+# came from 63% utilization of that netlist at 1.4:1 (doc/plan.rst, Floorplan).
+set die_area {0 0 269.784 193.32}
+set core_area {1.08 1.08 268.704 192.24}
 set bank_channel 12.0
 set bank_gap 5.0
 # Gap between the two macros of a bank column. Flush macros left the pins
