@@ -88,13 +88,16 @@ if {[lsort [dict keys $domains]] ne [lsort [dict keys $scan_chains]]} {
     error "stitch: flops on [dict keys $domains], chains set for [dict keys $scan_chains]"
 }
 
-# Order inside a domain: branch after branch, each in serpentine order, the branches
-# taken by the place of their first flop along the same serpentine
-set chains {}
-dict for {root count} $scan_chains {
+# Order of a set of flops: branch after branch, each in serpentine order, the
+# branches taken by the place of their first flop along the same serpentine
+proc chain_order {entries} {
+    set by_branch [dict create]
+    foreach entry $entries {
+        dict lappend by_branch [lindex $entry 1] [lindex $entry 0]
+    }
     set heads {}
-    foreach branch [dict keys [dict get $domains $root]] {
-        set ordered [serpentine $members([list $root $branch])]
+    dict for {branch insts} $by_branch {
+        set ordered [serpentine $insts]
         lappend heads [list [lindex $ordered 0] $branch $ordered]
     }
     set sequence {}
@@ -106,10 +109,17 @@ dict for {root count} $scan_chains {
             lappend sequence [list $inst [lindex $head 1]]
         }
     }
-    set size [expr {int(ceil(double([llength $sequence]) / $count))}]
-    for {set index 0} {$index < $count} {incr index} {
-        lappend chains [lrange $sequence [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    return $sequence
+}
+
+proc domain_entries {root} {
+    set entries {}
+    foreach branch [dict keys [dict get $::domains $root]] {
+        foreach inst $::members([list $root $branch]) {
+            lappend entries [list $inst $branch]
+        }
     }
+    return $entries
 }
 
 # Each chain takes the free scan_in port of its clock nearest to one of its ends, and
@@ -123,10 +133,70 @@ proc distance {inst place} {
     lassign $place px py
     expr {abs($x - $px) + abs($y - $py)}
 }
-set ordered {}
+
+# Chains are balanced for shift time. A clock with a single chain and fewer flops
+# than the balanced length fills its chain with flops of the clock that has the most
+# chains, the ones nearest its last flop, behind a lockup latch.
+set chain_total 0
+set donor ""
+dict for {root count} $scan_chains {
+    incr chain_total $count
+    if {$donor eq "" || $count > [dict get $scan_chains $donor]} {
+        set donor $root
+    }
+}
+set balanced [expr {int(ceil(double($flop_count) / $chain_total))}]
+set donor_pool [domain_entries $donor]
+set filled [dict create]
 set first 0
 dict for {root count} $scan_chains {
-    set pool [lrange $chains $first [expr {$first + $count - 1}]]
+    if {$root ne $donor && $count == 1} {
+        set own [chain_order [domain_entries $root]]
+        set place [port_location scan_in\[$first\]]
+        if {[distance [lindex $own end 0] $place] < [distance [lindex $own 0 0] $place]} {
+            set own [lreverse $own]
+        }
+        set need [expr {$balanced - [llength $own]}]
+        if {$need > 0} {
+            set tail [[lindex $own end 0] getLocation]
+            set keyed [lmap entry $donor_pool { list [distance [lindex $entry 0] $tail] $entry }]
+            set keyed [lsort -real -index 0 $keyed]
+            set fill [chain_order [lmap item [lrange $keyed 0 [expr {$need - 1}]] { lindex $item 1 }]]
+            set donor_pool [lmap item [lrange $keyed $need end] { lindex $item 1 }]
+            if {[distance [lindex $fill end 0] $tail] < [distance [lindex $fill 0 0] $tail]} {
+                set fill [lreverse $fill]
+            }
+            set own [concat $own $fill]
+        }
+        dict set filled $root [list $own]
+    }
+    incr first $count
+}
+
+set pools [dict create]
+dict for {root count} $scan_chains {
+    if {[dict exists $filled $root]} {
+        dict set pools $root [dict get $filled $root]
+        continue
+    }
+    set sequence [chain_order [expr {$root eq $donor ? $donor_pool : [domain_entries $root]}]]
+    set size [expr {int(ceil(double([llength $sequence]) / $count))}]
+    set pool {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend pool [lrange $sequence [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    }
+    dict set pools $root $pool
+}
+
+set chains {}
+set first 0
+dict for {root count} $scan_chains {
+    set pool [dict get $pools $root]
+    if {[dict exists $filled $root]} {
+        lappend chains {*}$pool
+        incr first $count
+        continue
+    }
     for {set index $first} {$index < $first + $count} {incr index} {
         set place [port_location scan_in\[$index\]]
         set best -1
@@ -144,11 +214,10 @@ dict for {root count} $scan_chains {
         }
         set chain [lindex $pool $best]
         set pool [lreplace $pool $best $best]
-        lappend ordered [expr {$reverse ? [lreverse $chain] : $chain}]
+        lappend chains [expr {$reverse ? [lreverse $chain] : $chain}]
     }
     incr first $count
 }
-set chains $ordered
 
 # A chain never ends on a synchronizer's first stage
 proc first_stage {inst} {
@@ -243,6 +312,13 @@ foreach net [$block getNets] {
 }
 
 puts "stitch: $flop_count flops in [llength $chains] chains over [dict size $domains] clocks, $lockups lockup latches"
-foreach chain $chains root [lmap chain $chains { lindex [clock_of [lindex $chain 0 0]] 0 }] {
-    puts "stitch: chain of [llength $chain] on $root"
+foreach chain $chains {
+    set roots {}
+    foreach entry $chain {
+        set root [lindex [clock_of [lindex $entry 0]] 0]
+        if {[lindex $roots end] ne $root} {
+            lappend roots $root
+        }
+    }
+    puts "stitch: chain of [llength $chain] on [join $roots {, then }]"
 }

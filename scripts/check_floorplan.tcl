@@ -22,16 +22,28 @@ proc microns {value} {
     expr {double($value) / $::dbu}
 }
 
-# Targets of the specification
-set utilization_target 63.0
-set utilization_tolerance 0.5
+# Outline frozen at RTL freeze, and the routing layers of the specification
+set frozen_die {0 0 269.784 193.32}
+set frozen_core {1.08 1.08 268.704 192.24}
 set aspect_target 1.4
 set signal_range {M2 M7}
+set chain_balance 1.10
+
+proc box_microns {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [microns $value] }
+}
+proc same_box {one two} {
+    foreach a $one b $two {
+        if {abs($a - $b) > 0.0005} {
+            return 0
+        }
+    }
+    return 1
+}
 
 # Settings
-check [expr {abs(100 * $target_utilization - $utilization_target) < 1e-6}] \
-    "settings: utilization target [expr {100 * $target_utilization}]%"
-check [expr {abs($aspect_ratio - $aspect_target) < 1e-6}] "settings: aspect ratio $aspect_ratio"
+check [same_box $die_area $frozen_die] "settings: die $die_area"
+check [same_box $core_area $frozen_core] "settings: core $core_area"
 check [expr {$signal_layers eq [join $signal_range -]}] "settings: signal layers $signal_layers"
 lassign $macro_halo halo_x halo_y
 check [expr {$halo_x > 0 && $halo_y > 0}] "settings: macro halo $halo_x x $halo_y um"
@@ -39,11 +51,13 @@ check [expr {$halo_x > 0 && $halo_y > 0}] "settings: macro halo $halo_x x $halo_
 # Outline and utilization
 set core [$block getCoreArea]
 set die [$block getDieArea]
+check [same_box [box_microns $die] $frozen_die] "outline: die [box_microns $die], frozen $frozen_die"
+check [same_box [box_microns $core] $frozen_core] "outline: core [box_microns $core], frozen $frozen_core"
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 check [expr {abs($aspect - $aspect_target) < 0.01 * $aspect_target}] \
-    [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+    [format "core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -61,12 +75,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$stage eq "floorplan"} {
-    check [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-        [format "utilization %.2f%% (cells and taps %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-} else {
-    puts [format "check: note  utilization %.2f%% after placement repair" $utilization]
-}
+puts [format "check: note  utilization %.2f%% at %s on the frozen outline (cells and taps %.0f um2, macros %.0f um2)" \
+          $utilization $stage $cell_area $macro_area]
 
 # Macros: every bank holds its slices in two columns, the west one mirrored so
 # that all pins face the channel. FIFO macros sit on the east edge facing west.
@@ -273,12 +283,13 @@ proc clock_of_net {net} {
     return {none none}
 }
 
-# Each chain runs from scan_in[i] to scan_out[i] through every scan flop once, stays
-# on one clock, and passes a lockup latch wherever it changes clock gate
+# Each chain runs from scan_in[i] to scan_out[i] through every scan flop once, and
+# passes a lockup latch wherever it changes clock or clock gate
 proc check_chains {scan_cells} {
     global block
     set seen [dict create]
     set faults {}
+    set lengths {}
     set index 0
     while {[set port [$block findBTerm scan_out\[$index\]]] ne "NULL"} {
         set net [$port getNet]
@@ -339,11 +350,8 @@ proc check_chains {scan_cells} {
             set after $branch
             set net [[$inst findITerm SI] getNet]
         }
-        set roots [lsort -unique $roots]
-        if {[llength $roots] != 1} {
-            lappend faults "chain $index on clocks $roots"
-        }
-        puts "check: chain $index: $length flops on $roots, $lockups lockup latches"
+        puts "check: chain $index: $length flops on [lsort -unique $roots], $lockups lockup latches"
+        lappend lengths $length
         incr index
     }
     foreach fault [lrange $faults 0 9] {
@@ -351,6 +359,13 @@ proc check_chains {scan_cells} {
     }
     check [expr {[llength $faults] == 0 && [dict size $seen] == $scan_cells}] \
         "scan: $index chains hold [dict size $seen] of $scan_cells scan flops ([llength $faults] faults)"
+
+    # The longest chain sets the shift cycles of every pattern
+    set mean [expr {double([dict size $seen]) / max($index, 1)}]
+    set longest [tcl::mathfunc::max 0 {*}$lengths]
+    check [expr {$index > 0 && $longest <= $chain_balance * $mean}] \
+        [format "scan: longest chain %d flops, %.1f%% over the mean of %.1f (limit %.0f%%)" \
+             $longest [expr {100 * ($longest / $mean - 1)}] $mean [expr {100 * ($chain_balance - 1)}]]
 }
 
 set scan_cells 0
