@@ -674,20 +674,25 @@ synchronizers, and ``scan_en`` high selects the scan inputs.
 Floorplan
 ---------
 
-Utilization is measured as sign-off measures it, standard cells and macros
-over the core area, on the scan netlist before the clock tree. The macros
-take 24,110.2 um2 (33 x 16.72 x 42.0 um and 4 x 8.36 x 28.0 um), and the
-synthesized standard cells take 7,749.9 um2 with scan. The floorplan sizes
-the core from these at 63% and 1.4:1, and the arrangement below is drawn
-into whatever outline that gives. The core is never enlarged past 63%.
+The outline is frozen at RTL freeze, since chip integration places the
+block by it: a die of 269.784 x 193.32 um (52,154.6 um2) and a core of
+267.624 x 191.16 um, 1.08 um inside the die on every side. The floorplan
+settings hold these figures, and a later netlist is placed into the same
+outline. ``make check-floorplan`` fails on any other outline and reports the
+utilization that the netlist gives in it.
 
-The outline as built is derived as follows.
+The figures came from the netlist at freeze. Utilization is measured as
+sign-off measures it, standard cells and macros over the core area, on the
+scan netlist before the clock tree. The macros take 24,110.2 um2 (33 x 16.72
+x 42.0 um and 4 x 8.36 x 28.0 um), and the synthesized standard cells took
+7,749.9 um2 with scan. The core was sized from these at 63% and 1.4:1, in
+whole rows of 0.27 um and sites of 0.054 um (708 rows of 4,956 sites).
 
 =============================================  ==================================
 figure                                         value
 =============================================  ==================================
 cells with scan, taps and macros               about 32,230 um2
-core at 63.01%                                 267.62 x 191.16 um
+core at 63.01%, 1.40:1                         267.624 x 191.16 um
 bank block width (2 x 16.72 + 12)              45.44 um
 bank block height (2 x 42 + 0.54)              84.54 um
 four banks and three 5 um gaps                 196.8 um
@@ -879,9 +884,11 @@ total          49,737  7,007.8
 =============  ======  ==========
 
 The other cells are the reset synchronizers and the port buffers. The
-planned 80,000 cells are not reached. SLICES stays at 4, the largest value
-that the design accepts, and no logic is added to reach a size. With scan
-the cells take 7,749.9 um2, which gives the core of 267.62 x 191.16 um at
+planned size is corrected at RTL freeze to about 50,000 cells, with a
+ceiling of 100,000, since synthesis at SLICES = 4, the largest value that
+the design accepts, gives 49,737 and the units need no more for their
+function. Nothing is padded or cut to move the count. With scan the cells
+take 7,749.9 um2, which gave the frozen core of 267.624 x 191.16 um at
 63.01% described under Floorplan. The flow runs through detailed routing
 with no router marker (run 06_macro_gap_channels).
 

@@ -23,6 +23,9 @@ estimate_parasitics -placement
 report_stage global
 source $flow_dir/stitch.tcl
 
+# The constraints name the lockup latches, which exist only from here
+read_sdc $::env(SDC)
+
 # Ports and electrical repair
 buffer_ports -inputs -outputs
 repair_design
