@@ -363,9 +363,9 @@ proc check_chains {scan_cells} {
     # The longest chain sets the shift cycles of every pattern
     set mean [expr {double([dict size $seen]) / max($index, 1)}]
     set longest [tcl::mathfunc::max 0 {*}$lengths]
-    check [expr {$index > 0 && $longest <= $chain_balance * $mean}] \
+    check [expr {$index > 0 && $longest <= $::chain_balance * $mean}] \
         [format "scan: longest chain %d flops, %.1f%% over the mean of %.1f (limit %.0f%%)" \
-             $longest [expr {100 * ($longest / $mean - 1)}] $mean [expr {100 * ($chain_balance - 1)}]]
+             $longest [expr {100 * ($longest / $mean - 1)}] $mean [expr {100 * ($::chain_balance - 1)}]]
 }
 
 set scan_cells 0
