@@ -659,14 +659,55 @@ extracted wires (see Floorplan).
 Scan
 ----
 
-All registers but the reset synchronizers are scan flip-flops. There are 16
-chains, stitched by placement, and they are shared out between the domains
-in proportion to their flip-flops, with at least one chain per domain. A
-chain stays in one clock domain and, where lengths allow, in one gated
-branch. In shift the chip drives the 100 MHz scan clock into all four clock
-ports, and each branch runs through its own tree. A lockup latch sits at
-each change of branch or domain along a chain. It turns the tree difference
-into half a scan period of hold margin.
+All registers but the reset synchronizers are scan flip-flops, 10,180 of
+them in 16 chains, stitched by placement. The longest chain sets the shift
+cycles of every pattern, so the chains are balanced to within one flip-flop
+of 637. clk_core has 9,279 flip-flops and 13 chains of its own. clk_emu,
+clk_host and clk_ring have 296, 322 and 283, fewer than a balanced chain, so
+each of their chains starts in its own domain and runs on into the clk_core
+flip-flops nearest its last one. Inside clk_core a chain keeps to one gated
+branch where its length allows.
+
+In shift the chip drives the 100 MHz scan clock into all four clock ports,
+and each branch runs through its own tree. A lockup latch sits at each
+change of branch or domain along a chain, clocked by the launching side and
+open while its clock is low. It turns the tree difference into half a scan
+period of hold margin. The three hops from clk_emu, clk_host and clk_ring
+into clk_core carry shift data only. In functional mode the scan inputs
+behind them are not selected, so the constraints take the clk_host and
+clk_ring hops out of functional timing, and the clk_emu hop is timed as an
+ordinary clk_emu to clk_core path.
+
+The chains as stitched at placement (run 10_scan_balance_outline):
+
+=====  ==========  ================  ======  =======
+chain  scan_in     domains           length  lockups
+=====  ==========  ================  ======  =======
+0      0           clk_core          637     0
+1      1           clk_core          637     2
+2      2           clk_core          625     3
+3      3           clk_core          637     0
+4      4           clk_core          637     2
+5      5           clk_core          637     1
+6      6           clk_core          637     0
+7      7           clk_core          637     0
+8      8           clk_core          637     2
+9      9           clk_core          637     0
+10     10          clk_core          637     0
+11     11          clk_core          637     1
+12     12          clk_core          637     1
+13     13          clk_emu (296),    637     5
+                   clk_core (341)
+14     14          clk_host (322),   637     3
+                   clk_core (315)
+15     15          clk_ring (283),   637     4
+                   clk_core (354)
+=====  ==========  ================  ======  =======
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The mean is 636.25
+flip-flops and the longest chain is 0.1% over it, against 12.2% (714) when
+each chain stayed in one domain. A chain never ends on a synchronizer's
+first stage.
 
 ``scan_mode`` high opens every clock gate and bypasses the reset
 synchronizers, and ``scan_en`` high selects the scan inputs.
