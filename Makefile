@@ -128,9 +128,12 @@ power-sources: $(BUILD)/7_eco.odb
 	@cmp -s $(BUILD)/power_sources.toml signoff/bae.power.toml || \
 		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
 
-# Sign-off from a clean build: every stage to GDS, the command and the own checks
+# Sign-off from a clean build: every stage to GDS, the command with the release
+# bars, the own checks and the hand-off views read back. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds power-sources
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) checks-selftest || status=1; exit $$status
 
 clean-flow:
