@@ -61,13 +61,23 @@ def power_windows(arguments):
     write(arguments.output, "\n".join(lines) + "\n")
 
 
+# The backdoor also yields to every design read, whether or not they meet on a bank
+def backdoor_admit(arguments):
+    text = read(arguments.source)
+    text, count = re.subn(r"(assign\s+backdoor_admit\s*=[^;]*);", r"\1 & ~design_valid;", text)
+    if count != 1:
+        sys.exit("bad_inputs: no backdoor_admit assignment")
+    write(arguments.output, text)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["vt", "scan", "power"])
+    parser.add_argument("kind", choices=["vt", "scan", "power", "admit"])
     parser.add_argument("source")
     parser.add_argument("output")
     arguments = parser.parse_args()
-    {"vt": threshold_voltage, "scan": scan_enable, "power": power_windows}[arguments.kind](arguments)
+    {"vt": threshold_voltage, "scan": scan_enable, "power": power_windows,
+     "admit": backdoor_admit}[arguments.kind](arguments)
 
 
 if __name__ == "__main__":
