@@ -29,9 +29,9 @@ MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LOG_CHECK := python3 scripts/check_log.py
 
-.PHONY: checks check-reset check-scan check-vt check-hold check-clock check-power check-clock-case \
-	checks-selftest checks-selftest-quick checks-selftest-power
-checks: check-reset check-scan check-vt check-hold check-clock check-power
+.PHONY: checks check-reset check-scan check-vt check-hold check-clock check-power check-backdoor check-clock-case \
+	checks-selftest checks-selftest-quick checks-selftest-power checks-selftest-backdoor
+checks: check-reset check-scan check-vt check-hold check-clock check-power check-backdoor
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(CHECK_PLATFORM) $@
@@ -121,6 +121,33 @@ power_ratio = CHECK_DB=$(1) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(subst %,
 		$(CHECK_PNR) scripts/power_ratio.tcl > $(3) 2>&1; \
 	$(LOG_CHECK) $(3) --status $$? --expect idle_power_ratio_pct
 
+# Backdoor slots, accesses and yields at the scheduler in the RTL workload run.
+# The bench prints the full-load window only after it, so a first run gives the
+# window and the second run counts with the monitor beside the bench. The window
+# of the second run must match, or the counts belong to other times.
+BACKDOOR := $(CHECKS)/backdoor
+BACKDOOR_CHECKS := $(foreach scope,run full_load,$(foreach name,slots slots_offered accesses accesses_per_kslot \
+	accesses_outside_slots yields slots_lost,backdoor_$(name)_$(scope))) backdoor_unknown_samples backdoor_window_unchanged
+
+# Backdoor check: RTL files, folder
+backdoor_check = mkdir -p $(2); \
+	$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) $(1) $(BENCH_FILES) --top bae_tb +test=workload \
+		> $(2)/workload.log 2>&1; \
+	grep -E '^FIGURE full_(start|end)_ns [0-9]+$$' $(2)/workload.log > $(2)/window; \
+	$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) $(1) $(BENCH_FILES) tests/checks/backdoor_monitor.sv \
+		--top bae_tb --top backdoor_monitor +test=workload $$(sed 's/^FIGURE \([a-z_]*\) /+\1=/' $(2)/window) \
+		> $(2)/monitor.log 2>&1; \
+	status=$$?; \
+	if test "$$(wc -l < $(2)/window)" = 2 && grep -E '^FIGURE full_(start|end)_ns ' $(2)/monitor.log | cmp -s - $(2)/window; then \
+		echo "CHECK backdoor_window_unchanged 1 1 PASS" >> $(2)/monitor.log; \
+	else \
+		echo "CHECK backdoor_window_unchanged 0 1 FAIL" >> $(2)/monitor.log; \
+	fi; \
+	$(LOG_CHECK) $(2)/monitor.log --status $$status --done "BENCH PASS" --expect $(BACKDOOR_CHECKS)
+
+check-backdoor:
+	@$(call backdoor_check,$(RTL_FILES),$(BACKDOOR))
+
 # Each check must fail on its faulty input with a measured figure: name, command, log
 BAD := $(CHECKS)/bad
 selftest = if ( $(2) ) > $(3) 2>&1; then \
@@ -133,7 +160,7 @@ selftest = if ( $(2) ) > $(3) 2>&1; then \
 
 # The quick part leaves out the power ratio, whose faulty input needs the workload's activity dump
 checks-selftest: checks-selftest-quick checks-selftest-power
-checks-selftest-quick: $(CELL_MODELS) $(CLOCK_CASE)/5_route.odb
+checks-selftest-quick: $(CELL_MODELS) $(CLOCK_CASE)/5_route.odb checks-selftest-backdoor
 	@mkdir -p $(BAD)
 	@echo "selftest: reset check on the RTL with a reset synchronizer that never asserts"
 	@$(call selftest,reset check,$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) \
@@ -173,3 +200,9 @@ checks-selftest-power: $(POWER)/workload.vcd
 	@grep -h "^DUMP done" $(POWER)/gate_workload.log >> $(BAD)/power_windows.log
 	@python3 scripts/power_windows.py windows $(BAD)/power_windows.log > $(BAD)/power_windows
 	@$(call selftest,power ratio,$(call power_ratio,$(POWER_DB),$(BAD)/power_windows,$(BAD)/power_run.log),$(BAD)/power.log)
+
+checks-selftest-backdoor:
+	@mkdir -p $(BAD)
+	@echo "selftest: backdoor slots with a scheduler that yields to every design read"
+	@python3 tests/checks/bad_inputs.py admit rtl/bae_scheduler.sv $(BAD)/bae_scheduler.sv
+	@$(call selftest,backdoor slots,$(call backdoor_check,$(subst rtl/bae_scheduler.sv,$(BAD)/bae_scheduler.sv,$(RTL_FILES)),$(BAD)/backdoor),$(BAD)/backdoor.log)
