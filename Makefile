@@ -110,7 +110,7 @@ gate: $(BUILD)/5_route.odb
 	python3 scripts/flow_gate.py --log $(LOGS)/5_route.log --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending
 
 # Own checks that need no routed layout, and their self-tests
-checks-ci: check-reset check-vt check-scan checks-selftest-quick
+checks-ci: check-reset check-vt check-scan check-backdoor checks-selftest-quick
 
 # The gate must fail on a routing log with negative slack, unrouted nets and a marker
 gate-selftest:
