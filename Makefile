@@ -95,10 +95,11 @@ PICTURE_DEF ?= $(BUILD)/7_eco.def
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
 
-# The README's picture of the final layout, 640 pixels wide in 256 colors (ImageMagick)
+# The README's floorplan picture of the final layout: macros, and standard cells
+# coloured by unit, 640 pixels wide in 256 colors (ImageMagick)
 doc-picture: $(BUILD)/7_eco.def
-	python3 scripts/picture.py --no-power --width 640 $(BUILD)/7_eco.def $(REPORTS)/layout_doc.png
-	convert $(REPORTS)/layout_doc.png -colors 256 PNG8:doc/layout.png
+	python3 scripts/floorplan_picture.py --width 640 $(BUILD)/7_eco.def $(REPORTS)/floorplan.ppm
+	convert $(REPORTS)/floorplan.ppm -colors 256 PNG8:doc/layout.png
 
 # Function: lock, design, bench, coverage and mutants
 function:

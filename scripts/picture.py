@@ -24,13 +24,17 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--no-power", action="store_true", help="leave the power grid out")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="macros and cells only, with every net left out")
     args = parser.parse_args()
 
     lines = [f"read_lef {os.path.join(PLATFORM, lef)}" for lef in LEFS]
     lines.append(f"read_def {os.path.abspath(args.def_file)}")
     options = ""
-    if args.no_power:
+    if args.no_power or args.floorplan:
         options = "-display_option {Nets/Power false} -display_option {Nets/Ground false}"
+    if args.floorplan:
+        options += " -display_option {Nets/Signal false} -display_option {Nets/Clock false}"
     lines.append(f"save_image -width {args.width} {options} {os.path.abspath(args.png_file)}")
 
     environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
