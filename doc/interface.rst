@@ -308,7 +308,9 @@ design read taken after the host has seen that status returns the new data.
 Commands are carried out one at a time, in order.
 
 The backdoor makes at most one word access every two clk_core cycles, and
-fewer where it yields to the design side on a bank conflict.
+fewer where it yields to the design side on a bank conflict. It also waits
+while a write-back of its own earlier access writes another row of a bank
+that the next access needs.
 
 Ring
 ----
