@@ -129,12 +129,12 @@ power-sources: $(BUILD)/7_eco.odb
 	@cmp -s $(BUILD)/power_sources.toml signoff/bae.power.toml || \
 		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
 
-# Sign-off from a clean build: every stage to GDS, the command with the release
-# bars, the own checks and the hand-off views read back. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
-SIGNOFF_ARGS ?=
+# Sign-off from a clean build: every stage to GDS, the command and the own checks.
+# The release bars compare the figures with runs/signoff.csv, which a run of its
+# own renews: make signoff SIGNOFF_MODE=--record.
+SIGNOFF_MODE ?= --release
 signoff: gds power-sources
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release $(SIGNOFF_ARGS) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) checks-selftest || status=1; exit $$status
 
 clean-flow:
