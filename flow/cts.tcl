@@ -40,8 +40,12 @@ set macro_pins [concat {*}$macro_pins]
 set_clock_latency -$clock_macro_lead $macro_pins
 puts "cts: [llength $macro_pins] macro clock pins led by $clock_macro_lead ps"
 
+# Every level above the registers' own nets gets the wide rule. With the default,
+# only the upper half did, and the long trunk of a gated branch, routed at minimum
+# width, reached its leaf buffers with 110 ps edges at SS and made them the latest
+# registers by 15 ps (runs/10).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -latency_as_skew
+    -latency_as_skew -apply_ndr full
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -50,9 +54,38 @@ report_stage tree
 
 # clk_core and clk_emu meet at the pins with aligned edges, so their trees must have
 # one insertion delay, and in shift all four trees take the scan clock. Each tree
-# gets buffers at its root until it is within the tolerance of the latest one.
-proc clock_root_net {clock} {
-    [[ord::get_db_block] findBTerm $clock] getNet
+# gets pairs of inverters at its root until it is within the tolerance of the
+# latest one. A row of buffers delays the falling edge more than the rising one
+# (about 5 ps a BUFx4 at SS), which left the lockup latches' opening edge 40 ps
+# behind the registers; a pair of inverters delays both edges alike.
+proc insert_inverter_pair {clock name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_balance_inverter]
+    set port [$block findBTerm $clock]
+    set root [$port getNet]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads [$root getITerms]
+    set middle [odb::dbNet_create $block ${name}_a]
+    set output [odb::dbNet_create $block ${name}_b]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set first [odb::dbInst_create $block $master ${name}_a]
+    set second [odb::dbInst_create $block $master ${name}_b]
+    [$first findITerm A] connect $root
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $output
+    foreach net [list $middle $output] {
+        $net setSigType CLOCK
+    }
+    foreach inst [list $first $second] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
 }
 set slow [lindex $clock_corners 0]
 set balance_target 0.0
@@ -66,14 +99,13 @@ foreach clock $clock_balanced {
         if {$balance_target - $latency < $clock_balance_tolerance} {
             break
         }
-        insert_buffer -net [clock_root_net $clock] -buffer_cell $clock_balance_buffer \
-            -buffer_name clock_balance_${clock}_$round -net_name clock_balance_${clock}_$round
-        incr balance_count
+        insert_inverter_pair $clock clock_balance_${clock}_$round
+        incr balance_count 2
         estimate_parasitics -placement
     }
     puts [format "cts: %s mean latency %.1f ps against %.1f ps" $clock $latency $balance_target]
 }
-puts "cts: $balance_count buffers to balance $clock_balanced"
+puts "cts: $balance_count inverters to balance $clock_balanced"
 detailed_placement
 estimate_parasitics -placement
 report_stage balanced

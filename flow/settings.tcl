@@ -136,7 +136,7 @@ set clock_macro_lead 40
 # domains see the difference of their latencies. clk_host and clk_ring, whose
 # trees are short, are balanced to clk_core and clk_emu at their roots.
 set clock_balanced {clk_core clk_emu clk_host clk_ring}
-set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_inverter INVx4_ASAP7_75t_L
 set clock_balance_tolerance 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 0
