@@ -137,6 +137,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+include tools/handoff.mk
 include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
