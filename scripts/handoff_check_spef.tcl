@@ -68,15 +68,20 @@ foreach line [split $report "\n"] {
         dict set counts partial $count
         set section partial
     } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        # An input port drives the net of its own name
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin eq ""} {
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
             fail_to_run "unparsed driver '$name' in the annotation report"
         }
-        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        set loads [concat $loads [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {$net eq ""} {
+            fail_to_run "no net at the driver $name"
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
         if {$section eq "unannotated" && [llength $loads] == 0} {
             incr unloaded
         } elseif {$section eq "unannotated"} {
