@@ -124,15 +124,15 @@ handoff-check: $(HANDOFF)/MANIFEST.txt $(HANDOFF_CHECKS)/wrapper.v
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
-		$(call handoff_block,$$corner,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN)_$$corner.lib,$(HANDOFF_CHECKS)/block_$$corner.log) \
+		$(call handoff_block,$${corner},$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN)_$${corner}.lib,$(HANDOFF_CHECKS)/block_$${corner}.log) \
 			|| status=1; \
-		$(call handoff_spef,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.spef,$(HANDOFF_CHECKS)/spef_$$corner.log) || status=1; \
+		$(call handoff_spef,$${corner},$(HANDOFF)/$(DESIGN)_$${corner}.spef,$(HANDOFF_CHECKS)/spef_$${corner}.log) || status=1; \
 		for mode in $(HANDOFF_MODES); do \
-			$(call handoff_constraints,$$mode,$$corner,$(HANDOFF)/$(DESIGN)_$${mode}_$$corner.sdc,$(HANDOFF_CHECKS)/sdc_$${mode}_$$corner.log) \
+			$(call handoff_constraints,$${mode},$${corner},$(HANDOFF)/$(DESIGN)_$${mode}_$${corner}.sdc,$(HANDOFF_CHECKS)/sdc_$${mode}_$${corner}.log) \
 				|| status=1; \
 		done; \
-		$(call handoff_ports,flat,$$corner,,$(HANDOFF_CHECKS)/flat_$$corner.log); \
-		$(call handoff_ports,model,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib,$(HANDOFF_CHECKS)/model_$$corner.log); \
+		$(call handoff_ports,flat,$${corner},,$(HANDOFF_CHECKS)/flat_$${corner}.log); \
+		$(call handoff_ports,model,$${corner},$(HANDOFF)/$(DESIGN)_$${corner}.lib,$(HANDOFF_CHECKS)/model_$${corner}.log); \
 	done; \
 	python3 scripts/handoff_compare.py $(HANDOFF_CHECKS) $(HANDOFF)/ports.txt --corners $(HANDOFF_CORNERS) \
 		--limit $(HANDOFF_PORT_LIMIT) || status=1; \
