@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set output $::env(HANDOFF_DIR)
 read_db $results/7_eco.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # Supply pins
 # The grid makes block pins of the M9 straps only, so the abstract would show

@@ -76,7 +76,8 @@ def main():
         f"Hand-off views of {arguments.design}",
         "",
         f"Made from {arguments.layout} (database sha256 {checksum(arguments.layout)[:16]}),",
-        f"with the scripts of commit {commit}. Times are in ps, capacitances in fF.",
+        f"with the scripts of commit {commit}. Liberty and SDC files count in ps and fF,",
+        "SPEF files in ns and pF.",
         "",
     ]
     header = ("file", "bytes", "sha256", "contents")
