@@ -37,8 +37,18 @@ foreach inst [$block getInsts] {
     }
 }
 set macro_pins [concat {*}$macro_pins]
-set_clock_latency -$clock_macro_lead $macro_pins
-puts "cts: [llength $macro_pins] macro clock pins led by $clock_macro_lead ps"
+
+# Only the clk_core pins are led. The FIFO macros' clk_host pins, led alike,
+# came 60 ps ahead of the last clk_host register at TT (runs/10), and the
+# clock round after routing evens only clk_core.
+set led_pins {}
+foreach pin $macro_pins {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] clk_core] >= 0} {
+        lappend led_pins $pin
+    }
+}
+set_clock_latency -$clock_macro_lead $led_pins
+puts "cts: [llength $led_pins] of [llength $macro_pins] macro clock pins led by $clock_macro_lead ps"
 
 # Every level above the registers' own nets gets the wide rule. With the default,
 # only the upper half did, and the long trunk of a gated branch, routed at minimum
