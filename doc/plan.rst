@@ -592,17 +592,24 @@ with the 55 ps uncertainty about 940 ps remain to reach the gate.
 The root gates of clk_core and clk_emu are built alike and balanced to one
 insertion delay, at most 380 ps at SS. clk_host and clk_ring have no
 insertion limit, but in shift the scan clock enters all four trees, so the
-tree step gives each tree buffers at its root until it is within 10 ps of
-the latest one (about 300 ps at SS). Skew within each domain is held to
+tree step gives each tree pairs of inverters at its root until it is within
+10 ps of the latest one (about 300 ps at SS). Pairs delay both edges alike,
+where a row of buffers delayed the falling edge, on which the lockup latches
+open, by 5 ps a stage more than the rising one. Every level of the trees
+above the registers' own nets is routed with the wide rule, because long
+trunks behind a clock gate at minimum width came late by 15 to 25 ps
+(runs/10_scan_balance_outline.rst). Skew within each domain is held to
 60 ps with the macros' clock pins counted. The macros hang on the register
 tree beside the registers that drive them, and the tree is asked for a 40 ps
-lead on the macro clock pins, which saves the delay cell that most macro
-inputs would otherwise need for their 50 ps hold. On routed wires the lead
-comes out larger and uneven (50 to 90 ps against the latest register), so a
-first ECO round, timed in functional mode, puts delay buffers beside each
-macro clock pin that arrives more than 53 ps ahead of the latest register
-and then repairs hold on the macro inputs (runs/09_grid_clock_rounds.rst).
-Synthesis adds register-level gates below the root gates.
+lead on the macros' clk_core pins, which saves the delay cell that most
+macro inputs would otherwise need for their 50 ps hold. On routed wires the
+lead comes out larger and uneven, so a first ECO round, timed in functional
+mode, puts delay buffers beside each macro clock pin that arrives more than
+53 ps ahead of the latest register and then repairs hold on the macro
+inputs (runs/09_grid_clock_rounds.rst). Aiming the macro pins in the tree
+stage instead, with no round after routing, gave better skew but four times
+the hold cells and a crowded route (runs/11_tree_stage_aim.rst). Synthesis
+adds register-level gates below the root gates.
 
 Idle means no design request, the backdoor and the ring quiet, and every
 clock running, because a board sits halted through most of a debug session.
