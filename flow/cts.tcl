@@ -68,6 +68,8 @@ report_stage tree
 # latest one. A row of buffers delays the falling edge more than the rising one
 # (about 5 ps a BUFx4 at SS), which left the lockup latches' opening edge 40 ps
 # behind the registers; a pair of inverters delays both edges alike.
+# The nets take their driver's pin in their name, since a net named like a cell
+# makes the SPEF's name map ambiguous and left them unannotated in sign-off.
 proc insert_inverter_pair {clock name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_balance_inverter]
@@ -77,8 +79,8 @@ proc insert_inverter_pair {clock name} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set loads [$root getITerms]
-    set middle [odb::dbNet_create $block ${name}_a]
-    set output [odb::dbNet_create $block ${name}_b]
+    set middle [odb::dbNet_create $block ${name}_a_y]
+    set output [odb::dbNet_create $block ${name}_b_y]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
