@@ -98,12 +98,15 @@ set_false_path -hold -from $crossing_scan_inputs
 # Chains 14 and 15 run on from their clk_host and clk_ring flip-flops into
 # clk_core ones through lockup latches, so that every chain has the same
 # length. Those hops carry shift data only, and the scan inputs behind them
-# are not selected while scan_en is low, so they are false in this mode. Shift
-# mode times them with one clock on all four trees. The latches exist only
-# once the chains are stitched, after placement.
+# are not selected while scan_en is low. They are bounded like a crossing,
+# to one clk_core period with hold unchecked, and shift mode times them with
+# one clock on all four trees. The latches exist only once the chains are
+# stitched, after placement.
 set scan_hops [get_pins -quiet scan_lockup_*/Q]
 if {[llength $scan_hops]} {
-    set_false_path -from [get_clocks {clk_host clk_ring}] -through $scan_hops -to [get_clocks clk_core]
+    set_max_delay 909 -ignore_clock_latency -from [get_clocks {clk_host clk_ring}] -through $scan_hops \
+        -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks {clk_host clk_ring}] -through $scan_hops -to [get_clocks clk_core]
 }
 
 # Reset pins
