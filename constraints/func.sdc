@@ -97,16 +97,15 @@ set_false_path -hold -from $crossing_scan_inputs
 
 # Chains 14 and 15 run on from their clk_host and clk_ring flip-flops into
 # clk_core ones through lockup latches, so that every chain has the same
-# length. Those hops carry shift data only, and the scan inputs behind them
-# are not selected while scan_en is low. They are bounded like a crossing,
-# to one clk_core period with hold unchecked, and shift mode times them with
-# one clock on all four trees. The latches exist only once the chains are
-# stitched, after placement.
-set scan_hops [get_pins -quiet scan_lockup_*/Q]
-if {[llength $scan_hops]} {
-    set_max_delay 909 -ignore_clock_latency -from [get_clocks {clk_host clk_ring}] -through $scan_hops \
-        -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks {clk_host clk_ring}] -through $scan_hops -to [get_clocks clk_core]
+# length. Each such latch drives only the scan input of the next flip-flop,
+# which is not selected while scan_en is low. The hops are bounded like a
+# crossing, to one clk_core period with hold unchecked, and shift mode times
+# them with one clock on all four trees. The latches exist only once the
+# chains are stitched, after placement, and are named after the launching clock.
+set scan_hop_latches [get_pins -quiet {scan_hop_*_from_clk_host/CLK scan_hop_*_from_clk_ring/CLK}]
+if {[llength $scan_hop_latches]} {
+    set_max_delay 909 -ignore_clock_latency -from $scan_hop_latches
+    set_false_path -hold -from $scan_hop_latches
 }
 
 # Reset pins

@@ -262,11 +262,18 @@ foreach chain $chains {
             $scan_input connect [output_net $previous]
         } else {
             # Lockup latch on the launching branch's clock, open while it is low,
-            # so that the hop into the next branch holds a half period longer
-            set latch [odb::dbInst_create $block $lockup_master scan_lockup_${index}_$lockups]
+            # so that the hop into the next branch holds a half period longer.
+            # A hop between clocks is named after the launching one, which the
+            # constraints bound.
+            set launch_root [lindex [clock_of $previous] 0]
+            set name scan_lockup_${index}_$lockups
+            if {$launch_root ne [lindex [clock_of $inst] 0]} {
+                set name scan_hop_${index}_from_$launch_root
+            }
+            set latch [odb::dbInst_create $block $lockup_master $name]
             [$latch findITerm D] connect [output_net $previous]
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-            set net [odb::dbNet_create $block scan_lockup_${index}_${lockups}_q]
+            set net [odb::dbNet_create $block ${name}_q]
             [$latch findITerm Q] connect $net
             $scan_input connect $net
             $latch setLocation {*}[$previous getLocation]

@@ -83,5 +83,5 @@ reason = "descriptor read data is held by the core side from the acknowledge unt
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
+names = ["scan_lockup_*", "scan_hop_*"]
 reason = "a lockup latch sits at every change of clock branch or domain in a scan chain, so that shift holds across the tree difference"
