@@ -168,23 +168,7 @@ proc eco_round {label edits} {
     puts "eco: $label, [llength $changed] cells resized or moved, $touched nets rerouted"
     global_route -end_incremental
     lassign [split $::signal_layers -] bottom top
-    set ::last_drc $::reports/${::eco_to}_drc_$label.rpt
-    detailed_route -output_drc $::last_drc -bottom_routing_layer $bottom -top_routing_layer $top
-}
-
-# Nets named by the markers of a router report
-proc marker_nets {report} {
-    set nets [dict create]
-    set stream [open $report]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {srcs:(.*)} $line -> sources]} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-                dict set nets $name 1
-            }
-        }
-    }
-    close $stream
-    dict keys $nets
+    detailed_route -output_drc $::reports/${::eco_to}_drc_$label.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 }
 
 foreach inst [$block getInsts] {
@@ -337,32 +321,6 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
         repair_timing -hold -hold_margin $hold_margin
     }
     extract_parasitics -for_timing
-}
-
-# Markers that the rounds leave, some of them from the first routing, are
-# cleared by routing their nets again from scratch, up to three times.
-lassign [split $signal_layers -] bottom top
-for {set clean 1} {$clean <= 3 && [info exists ::last_drc]} {incr clean} {
-    set nets {}
-    foreach name [marker_nets $::last_drc] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    if {[llength $nets] == 0} {
-        break
-    }
-    puts "eco: [llength $nets] nets at router markers routed again, round $clean"
-    global_route -start_incremental
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set ::last_drc $reports/${eco_to}_drc_clean$clean.rpt
-    detailed_route -output_drc $::last_drc -bottom_routing_layer $bottom -top_routing_layer $top
 }
 
 filler_placement $fill_cells
