@@ -177,3 +177,43 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - closes
      - 0 (deck: 0)
      - 33,240 (cells 9,130 without fill and taps)
+   * - 10_scan_balance_outline, 01fa539 (balanced chains)
+     - ECO rounds, own checks on sign-off's extraction
+     - +51.5 ps extracted, before the rounds
+     - 0
+     - +7.8 ps after the rounds
+     - closes
+     - 0
+     - not read
+   * - 10_scan_balance_outline, 10edd21 (inverter pairs, wide rule)
+     - ECO rounds, own checks on sign-off's extraction
+     - +60.7 ps extracted, before the rounds
+     - 0
+     - +8.4 ps after the rounds
+     - closes
+     - 0
+     - not read
+   * - 11_tree_stage_aim (macros aimed in the tree stage)
+     - ECO rounds, own checks on sign-off's extraction
+     - -3.8 ps extracted, +33.7 ps after the repair round
+     - 0 after the repair round
+     - +8.2 ps after the rounds
+     - closes
+     - 0
+     - not read
+   * - 11_tree_stage_aim, with the wide rule and inverter pairs
+     - detailed routing (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - closes
+     - 21,566 in the sixth iteration
+     - not read
+   * - 12_release_signoff, clean checkout of 6bcd8c5
+     - sign-off, SIGNOFF FAIL (routing, drc, lvs, electrical)
+     - +25.6 ps func SS
+     - 0
+     - +8.2 ps func and shift FF
+     - closes
+     - 93 after routing, 54 final (deck: 7)
+     - 33,361 (cells 9,251 without fill and taps)
