@@ -951,3 +951,11 @@ trees and both ECO rounds, passes the whole sign-off in both modes
 (``SIGNOFF PASS``, 28 checks) and every own check (run
 09_grid_clock_rounds).
 
+With the outline fixed in the settings, the chains balanced and the clock
+trees rebuilt with inverter pairs and the wide rule, the layout that a
+clean checkout of commit 6bcd8c5 builds passes every own check and 24
+sign-off checks, but routing leaves 54 markers over the south bank rows,
+which show as DRC markers and 32 LVS shorts, and one pin is 4.1 ps over the
+slew limit at SS (run 12_release_signoff). These items stand open, and that
+layout is not signed off.
+

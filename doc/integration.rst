@@ -1,0 +1,325 @@
+Busia-BAE integration notes
+===========================
+
+``bae`` is the backdoor access engine tile of the emulator memory board, and
+the board ASIC carries 16 of them. A tile keeps the memories of the emulated
+design in 32 single-port 256 x 64 macros. The emulation fabric reads and
+writes words on the west edge at clk_emu, the host loads and dumps memories
+on the east edge at clk_host, and the register ring on the south edge loads
+the descriptor table that places each memory. A core pipeline at clk_core
+serves all three. The tile is one flat level in ASAP7 with 33
+fakeram_256x64 and 4 fakeregfile_64x64 macros. Port behaviour is given in
+the interface specification.
+
+The layout figures below are those of run 12, the layout that a
+clean-checkout ``make signoff`` built from commit 6bcd8c5. That layout is
+not signed off: routing, DRC, LVS and one slew pin are open (README,
+Status), and the outline, pins, mesh and timing below are unaffected by
+them. Figures that rest on
+the macros' typical-only Liberty are estimates (see Estimates).
+
+Outline and pins
+----------------
+
+The outline is frozen. The die is 269.784 x 193.32 um (52,154.6 um2) and the
+core 267.624 x 191.16 um (51,159.0 um2), 1.08 um inside the die on every
+side. Coordinates are taken from the south-west corner of the die. The eight
+banks stand in two rows of four with the row engine between them, the design
+port and the descriptor table sit in the west strip, and the four FIFO
+macros are stacked on the east edge.
+
+Each interface has an edge of its own. Its pins are spread in name order
+over the middle 80% of the edge, with the interface clock in the middle of
+the group and its reset just before it. Every pin is snapped to a track of
+its layer, so the step between pins takes two values.
+
+.. table:: Pins in run 12 (um)
+
+   =====  =====  ====  ===================  ==============  ===================
+   edge   layer  pins  span                 step            clock pin
+   =====  =====  ====  ===================  ==============  ===================
+   west   M4     293   y 19.596 to 173.724  0.480 or 0.528  clk_emu, y 96.684
+   east   M6     264   y 19.600 to 173.712  0.576 or 0.640  clk_host, y 96.976
+   south  M5     72    x 28.476 to 241.308  2.976 or 3.024  clk_ring, x 136.380
+   north  M5     36    x 29.964 to 239.820  5.952 or 6.000  clk_core, x 137.868
+   =====  =====  ====  ===================  ==============  ===================
+
+The order runs from south to north on the west and east edges and from west
+to east on the others, with the bits of a bus in ascending order:
+
+=====  ========================================================================
+edge   order
+=====  ========================================================================
+west   emu_req_index, emu_req_memory, emu_req_ready, emu_req_valid,
+       emu_req_wdata[0..111], rst_emu_n, clk_emu, emu_req_wdata[112..127],
+       emu_req_write, emu_rsp_rdata, emu_rsp_valid
+east   host_req_command, host_req_data, host_req_ready, host_req_valid,
+       rst_host_n, clk_host, host_rsp_data, host_rsp_ready, host_rsp_reset,
+       host_rsp_valid
+south  ring_in_data, ring_in_header, ring_in_ready, ring_in_valid, rst_ring_n,
+       clk_ring, ring_out_data, ring_out_header, ring_out_ready, ring_out_valid
+north  scan_en, scan_in, rst_core_n, clk_core, scan_mode, scan_out
+=====  ========================================================================
+
+In run 12 the pin shapes touch the die edge and measure 0.084 x 0.024 um on
+M4, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6, and no signal net
+goes above M7. Signals are routed on M2 to M7, and M8 and M9 carry the
+supply mesh only.
+
+Supply
+------
+
+The tile has one supply pair, VDD and VSS. The grid climbs from the cell
+rails on M1 and M2 through straps on M5 to M7 into a mesh of M8 and M9. The
+M9 straps run the height of the core (y 1.071 to 192.249 um) and are the
+tile's supply pins, so the chip's bumps or straps must land on them. Every
+mesh strap is 1.8 um wide, with one of each net every 12.5 um.
+
+.. table:: Top mesh in run 12 (um)
+
+   =====  ==========  ===  ===========================  ======
+   layer  direction   net  centrelines                  straps
+   =====  ==========  ===  ===========================  ======
+   M9     vertical    VSS  x = 3.08 + 12.5 k to 265.58  22
+   M9     vertical    VDD  x = 9.33 + 12.5 k to 259.33  21
+   M8     horizontal  VSS  y = 3.08 + 12.5 k to 190.58  16
+   M8     horizontal  VDD  y = 9.33 + 12.5 k to 184.33  15
+   =====  ==========  ===  ===========================  ======
+
+The static drop analysis of run 12 took the supply from package bumps above
+the tile, one per rail every 50 um in both directions. VDD and VSS bumps
+alternate 25 um apart along common rows at y = 25, 75, 125 and 175 um. Each
+bump lands on a 16 um pad, which feeds every M9 strap of its net lying
+wholly under it at nine points 2 um apart. The points are written from the
+final DEF by scripts/power_sources.py.
+
+.. table:: Feed points of the drop analysis in run 12
+
+   ===  =============================  ====  ==============  ===========
+   net  pad centres (um)               pads  straps per pad  feed points
+   ===  =============================  ====  ==============  ===========
+   VDD  x = 9.892 + 50 k, k = 0 to 5   24    1               216
+   VSS  x = 34.892 + 50 k, k = 0 to 4  20    2               360
+   ===  =============================  ====  ==============  ===========
+
+The analysis took the specification's 2.0 mW for each fakeram_256x64 and
+1.2 mW for each fakeregfile_64x64 (70.8 mW in all), and added the power that
+the macros' Liberty and the standard cells give for the workload. In run 12
+that made 152.0 mW at TT, with 42.6 mW from the macros' Liberty and 38.7 mW
+of standard cells, and the worst static drop was 1.58% on VDD (11.0 mV) and
+1.30% on VSS (9.1 mV) at 0.7 V, against 3% per rail. The 3% was judged on
+the tile alone, from ideal bumps, so the chip's drop down to the bumps adds
+to these figures, and a sparser feed needs a new analysis.
+
+Clocks
+------
+
+================  ========  ==============================================
+clock             period    source
+================  ========  ==============================================
+clk_core          909 ps    chip PLL, 1.1 GHz
+clk_emu           1,818 ps  same PLL, 550 MHz, edges aligned with clk_core
+clk_host          2.5 ns    400 MHz, asynchronous
+clk_ring          10 ns     100 MHz, asynchronous
+clk_scan (shift)  10 ns     tester, 100 MHz, into all four clock ports
+================  ========  ==============================================
+
+clk_emu must be exactly half of clk_core, with each of its rising edges on a
+clk_core rising edge at the pins. Design requests and read data cross on the
+mid-cycle core edge, and after a core reset the core finds the phase from a
+toggle bit in clk_emu, so the chip sends no phase signal. The constraints
+assume no offset between the two pins, and any offset that the chip's
+distribution leaves must be added to the crossing paths. Every crossing to
+or from clk_host and clk_ring passes a synchronizer. Setup uncertainty is
+27 ps on clk_core, 54.5 ps on clk_emu, 75 ps on clk_host and 300 ps on
+clk_ring and clk_scan, and hold uncertainty is 8 ps on every clock.
+
+The arrivals below run from the clock port to the register and macro clock
+pins. Earliest, latest and skew come from our clock check without the OCV
+derates, and the mean is sign-off's mean arrival, from which the port
+budgets count. Fabric tiles that exchange design-side signals with ``bae``
+should match the clk_emu mean at each corner.
+
+.. table:: Clock arrival in run 12 (ps)
+
+   ========  ======  ========  =====  ======  ====
+   clock     corner  earliest  mean   latest  skew
+   ========  ======  ========  =====  ======  ====
+   clk_core  SS      289.0     314.8  342.2   53.1
+   clk_core  TT      209.6     230.2  249.7   40.1
+   clk_core  FF      165.7     183.8  202.2   36.5
+   clk_emu   SS      279.9     296.8  321.7   41.8
+   clk_emu   TT      209.5     221.6  238.8   29.4
+   clk_emu   FF      167.9     180.2  193.2   25.3
+   clk_host  SS      300.2     329.9  354.1   53.8
+   clk_ring  SS      285.1     308.6  331.6   46.5
+   ========  ======  ========  =====  ======  ====
+
+The specification allows 380 ps of insertion on clk_core and clk_emu and
+60 ps of skew in each domain, macro clock pins counted. At TT and FF the
+skew of clk_host in run 12 was 39.3 and 28.9 ps, and that of clk_ring 33.3
+and 24.6 ps. The latest clk_host and clk_ring sinks are the lockup latches
+of the scan chains, which open on the falling edge. In shift the scan clock
+enters all four trees, which are balanced at their roots by pairs of
+inverters to within 10 ps of the latest. Its mean arrival in run 12 was
+314.6 ps at SS, 230.2 ps at TT and 183.9 ps at FF.
+
+Port timing
+-----------
+
+Each interface is launched and captured by its own clock. The delays below
+are the chip's share of the period, counted from the mean arrival of that
+clock at the tile's registers rather than from the clock pin. An input must
+be stable at the pin by the input delay after the mean arrival, and an
+output leaves the chip the output delay before the next edge. The minimum
+delays are 0, so an input must not change before the mean arrival.
+
+===========  =======  ========  ======================  ======================
+interface    ports    clock     input and output delay  left for the tile
+===========  =======  ========  ======================  ======================
+design side  emu_*    clk_emu   820 ps                  about 940 of 1,818 ps
+backdoor     host_*   clk_host  1,375 ps                about 1,050 of 2,500 ps
+ring         ring_*   clk_ring  4,000 ps                about 5,700 of 10,000 ps
+test         scan_*   clk_core  363.6 ps (40%)          about 520 of 909 ps
+===========  =======  ========  ======================  ======================
+
+The tile's share is the period less the port delay and the setup
+uncertainty. The constraints drive every input from a BUFx4_ASAP7_75t_R and
+load every output with 5 fF. The resets are bounded to 909 ps from the pin
+to their synchronizers, with no hold check.
+
+The thinnest input margin of run 12 is hold on the design side at FF,
++12.6 ps (emu_req_wdata[10] into u_emu.request_q). A fabric register whose
+clk_emu arrives ahead of the tile's mean must cover the difference with its
+clock-to-output and wire delay. Output setup kept at least +444.4 ps at SS
+and output hold +62.2 ps at FF in run 12.
+
+Resets
+------
+
+Each domain has an active-low reset, asynchronous at its pin. It is
+synchronized in every domain that it reaches, and the ports behind it take
+no transfer from the fourth rising edge of their clock after the pin falls.
+Release follows four edges after the pin rises. The registers use
+synchronous reset, so every clock must run while any reset is low.
+
+==========  ================  ================================================
+reset       minimum low       effect
+==========  ================  ================================================
+rst_core_n  8 clk_ring        Resets the core and the port logic behind it.
+            cycles (80 ns)    emu_req_ready waits for the phase, the backdoor
+                              restarts, and a descriptor access in progress
+                              ends with error bit 4. The ring keeps passing
+                              packets.
+rst_emu_n   16 clk_emu        emu_req_ready falls and reads in flight return
+            cycles (29.1 ns)  nothing. The backdoor and the ring carry on.
+rst_host_n  16 clk_host       The backdoor restarts. The design side and the
+            cycles (40 ns)    ring carry on.
+rst_ring_n  8 clk_ring        Packets inside the tile are lost, and a
+            cycles (80 ns)    descriptor access in progress may or may not
+                              take effect. The design side and the backdoor
+                              carry on.
+==========  ================  ================================================
+
+A restart of the backdoor empties both FIFOs and the burst engine. The tile
+then offers one status beat with code 0x80 and host_rsp_reset high, and
+holds host_req_ready low until the host has taken it. Stored words and
+descriptors keep their values through any reset. The interface
+specification, section Resets, gives the full rules.
+
+At power-up the chip should proceed as follows:
+
+#. Start all four clocks, with clk_emu aligned to clk_core.
+#. Hold all four resets low together for at least 80 ns.
+#. Release them in any order. Our reset check releases them together and
+   in four orders and finds no unknown control output.
+#. Wait for emu_req_ready, which rises within 8 clk_emu cycles after the
+   later of rst_core_n and rst_emu_n, and let the host take its reset
+   status beat before it sends a command.
+#. Write the descriptor of each memory over the ring before the memory is
+   used. Reset does not clear the table, and an access through a descriptor
+   that was never written has no defined result.
+
+Scan
+----
+
+All registers except the reset synchronizers are scan flip-flops, stitched
+into 16 chains. The test ports are on the north edge.
+
+==============  ===  ==================================================
+port            dir  use
+==============  ===  ==================================================
+scan_mode       in   static, opens every clock gate and bypasses the
+                     reset synchronizers
+scan_en         in   selects the scan input of every flip-flop
+scan_in[15:0]   in   chain inputs
+scan_out[15:0]  out  chain outputs, held low in functional mode
+==============  ===  ==================================================
+
+In functional mode scan_mode and scan_en must be held low. For shift the
+tester sets both high, holds every reset high and drives the 100 MHz scan
+clock into all four clock ports with aligned edges. Every port has 40% of
+the scan period (4,000 ps) each way from the mean clk_scan arrival. Shift
+hold in run 12 kept +24.5 ps at SS, +13.8 ps at TT and +8.2 ps at FF. The
+chain table, with the length, domains and lockup latches of each chain, is
+in the plan, section Scan. Every chain holds 637 flip-flops, except chain 2
+with 625. Note that only functional mode and
+shift are timed, and capture with scan_mode high and scan_en low has no mode
+of its own.
+
+Hand-off views
+--------------
+
+``make gds`` builds the final database and its GDS into ``build/bae``,
+through fill, the clock and shift ECO rounds and the GDS merge. ``make
+handoff`` then writes the views below into ``build/bae/handoff``, with a
+manifest, and ``make handoff-check`` reads each of them back.
+
+==================  ============================================================
+file                contents
+==================  ============================================================
+bae.gds             the merged layout
+bae.lef             outline, signal pins, VDD and VSS on the M8 and M9 straps,
+                    obstructions on M1 to M7
+bae_SS.lib, _TT,    functional mode at each corner, each from that corner's
+_FF                 SPEF in a session of its own
+bae.v, bae.pg.v     the final netlist, without and with supply connections
+bae_SS.spef, _TT,   the corners' extraction, equal to sign-off's
+_FF
+bae_func_*.sdc,     each mode at each corner, standing alone, with the port
+bae_shift_*.sdc     budgets resolved against that corner's clock arrival
+hold_buffers.log    the hold-buffer check on the same layout
+power_ratio.log     the idle-to-full power check on the same layout
+==================  ============================================================
+
+The SDC in the repository sources the sign-off command's procedures to find
+the mean clock arrival, so the chip should read the hand-off SDC, in which
+that reference is resolved. Shift has no Liberty model.
+
+The models are written without the ports' driving cell, which would
+otherwise be counted into every arc. Their setup and hold arcs carry the
+5% on-chip-variation derate of the block's constraints, but their
+clock-to-output arcs do not, so the chip must derate the block's cell
+delays by 5% as it derates its own. With that derate, outputs agree with
+flat timing of the routed block within 1.2 ps in run 12, and inputs within
+7.0 ps at SS, 4.3 ps at TT and 3.4 ps at FF, the model being the more
+pessimistic (``make handoff-check`` compares 18 ports of the three
+interfaces at each corner against a 10 ps limit). The reset pins get ordinary setup and hold
+arcs, which are tighter than the block's own bound on them, and scan_mode,
+scan_en and scan_out have no arcs in functional mode.
+
+Estimates
+---------
+
+The fakeram_256x64 and fakeregfile_64x64 macros come with a typical Liberty
+only, so these figures are estimates:
+
+* timing through the macros at SS and FF, which the constraints derate by
+  10% each way instead of 5%. This includes the 50 ps hold of the macro
+  inputs and the macros' read paths.
+* the macros' power, 113.4 mW of the 152.0 mW at TT in run 12.
+* the static drop that this power causes, 1.58% on VDD and 1.30% on VSS in
+  run 12.
+
+The tile's Liberty models carry the same estimate in every arc that passes
+a macro. The idle-power ratio counts standard cells only.
