@@ -50,9 +50,12 @@ Routing
 Detailed routing ended with 93 markers, and the two ECO rounds left 51
 (54 by sign-off's count). In the three layouts before it that used the same
 clock trees, routing had closed with none. The markers lie on M5, M6 and V5,
-most of them along x = 151.7 um over the south bank rows, where M6 is the
-only horizontal signal layer over the macros and the clock trunks now take
-it at double width and spacing. Routing the nets at the markers again from
+most of them along x = 151.7 um, with a few at x = 101.3 um. Those are the
+pin edges of the west macros of bank columns 2 and 1 (their east edges lie
+at 151.555 and 101.1 um, mirrored so that the pins face the channel), so
+the wiring that enters the macro pins from the 12 um channel is where
+routing ran out of room. Over the macros M6 is the only horizontal signal
+layer, and the clock trunks now take it at double width and spacing. Routing the nets at the markers again from
 scratch, three times in the ECO, went from 51 to 45, 53 and 57 markers and
 did not converge, so that step was taken out again (c24656d). No further
 layout was run in this session.
