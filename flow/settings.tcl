@@ -114,7 +114,8 @@ set cut_pitch {
 # Scan chains, stitched after the first global placement. Chains are numbered
 # in this order of clocks, so the constraints can name each chain's ports.
 set scan_chains {clk_core 13 clk_emu 1 clk_host 1 clk_ring 1}
-set scan_band 10.0
+set scan_band 5.0
+set scan_order columns
 set scan_lockup DLLx1_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 

@@ -55,15 +55,22 @@ proc location {inst} {
     list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
 }
 
-# Boustrophedon order: rows of scan_band um, alternate rows run back
+# Boustrophedon order in bands of scan_band um, alternate bands running back.
+# Bands run along the columns (scan_order columns) or the rows (rows). Over the
+# bank rows the macros leave M6 as the only horizontal signal layer, so bands
+# along the columns keep the chain's hops in the channels and off the macros.
 proc serpentine {insts} {
     set keyed {}
     foreach inst $insts {
         lassign [location $inst] x y
+        if {$::scan_order eq "columns"} {
+            lassign [list $y $x] x y
+        }
         set band [expr {int($y / $::scan_band)}]
         lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     }
-    lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
+    # By band first, then along the band
+    lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
 # Flops by clock root and branch. Falling-edge flops form branches of their own.
