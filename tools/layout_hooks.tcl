@@ -14,3 +14,16 @@ proc check_routed_wiring {} {
 proc extraction_rules {file} {
     set_extraction_rules_file $file
 }
+
+# laypnr: a trial of edits that is kept, or taken back with its wiring, parasitics
+# and constraints.
+proc trial_begin {} {
+    begin_trial
+}
+proc trial_end {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
