@@ -18,14 +18,21 @@ AND2 = re.compile(r"^AND2x")
 
 
 def from_port(design, net, port):
-    """True when the net is the port itself or a buffered copy of it"""
+    """True when the net is the port itself or a copy of it through buffers and
+    an even number of inverters, as repair builds trees of both"""
     seen = set()
+    inverted = False
     while net not in seen:
         seen.add(net)
         if port in design.port_of.get(net, []):
-            return True
+            return not inverted
         drivers = design.drivers.get(net, [])
-        if len(drivers) != 1 or not BUFFER.match(design.cells[drivers[0][0]]):
+        if len(drivers) != 1:
+            return False
+        cell = design.cells[drivers[0][0]]
+        if INVERTER.match(cell):
+            inverted = not inverted
+        elif not BUFFER.match(cell):
             return False
         net = design.pins[drivers[0][0]].get("A")
     return False
