@@ -675,6 +675,18 @@ each of their chains starts in its own domain and runs on into the clk_core
 flip-flops nearest its last one. Inside clk_core a chain keeps to one gated
 branch where its length allows.
 
+Within a branch the flip-flops are taken in bands 5 um wide along the
+columns of the die, up one band and down the next. Over the bank rows the
+macros block M1 to M4, and M6 is the only horizontal signal layer there, so
+a hop from one channel to the next would cross a macro on M6; bands along
+the columns keep the hops inside the channels and the band. The first
+stitching was meant to run along the rows, but it sorted by the position
+along the band after the band, so each branch ran in x order over the whole
+height of the die: 216,000 um of hops, mostly across the bank rows. That was
+the congestion at the macro pin edges that left router markers in run 12.
+In bands along the columns the hops total 32,000 um, and global routing has
+free tracks on every gcell edge (run 13_scan_order).
+
 In shift the chip drives the 100 MHz scan clock into all four clock ports,
 and each branch runs through its own tree. A lockup latch sits at each
 change of branch or domain along a chain, clocked by the launching side and
@@ -685,29 +697,29 @@ behind them are not selected, so the constraints take the clk_host and
 clk_ring hops out of functional timing, and the clk_emu hop is timed as an
 ordinary clk_emu to clk_core path.
 
-The chains as stitched at placement (run 10_scan_balance_outline):
+The chains as stitched at placement (run 13_scan_order):
 
 =====  ==========  ================  ======  =======
 chain  scan_in     domains           length  lockups
 =====  ==========  ================  ======  =======
-0      0           clk_core          637     0
-1      1           clk_core          637     2
-2      2           clk_core          625     3
+0      0           clk_core          637     2
+1      1           clk_core          637     3
+2      2           clk_core          637     1
 3      3           clk_core          637     0
 4      4           clk_core          637     2
-5      5           clk_core          637     1
+5      5           clk_core          637     0
 6      6           clk_core          637     0
-7      7           clk_core          637     0
-8      8           clk_core          637     2
+7      7           clk_core          637     2
+8      8           clk_core          637     1
 9      9           clk_core          637     0
-10     10          clk_core          637     0
-11     11          clk_core          637     1
+10     10          clk_core          625     0
+11     11          clk_core          637     0
 12     12          clk_core          637     1
-13     13          clk_emu (296),    637     5
+13     13          clk_emu (296),    637     8
                    clk_core (341)
 14     14          clk_host (322),   637     3
                    clk_core (315)
-15     15          clk_ring (283),   637     4
+15     15          clk_ring (283),   637     3
                    clk_core (354)
 =====  ==========  ================  ======  =======
 
@@ -954,8 +966,11 @@ trees and both ECO rounds, passes the whole sign-off in both modes
 With the outline fixed in the settings, the chains balanced and the clock
 trees rebuilt with inverter pairs and the wide rule, the layout that a
 clean checkout of commit 6bcd8c5 builds passes every own check and 24
-sign-off checks, but routing leaves 54 markers over the south bank rows,
-which show as DRC markers and 32 LVS shorts, and one pin is 4.1 ps over the
-slew limit at SS (run 12_release_signoff). These items stand open, and that
-layout is not signed off.
+sign-off checks, but routing leaves 54 markers over the south bank rows
+(run 12_release_signoff). Their cause was the order of the scan chains,
+which ran each branch across the bank rows. With the chains in column
+bands and the shift round's hold cells on three scan inputs trimmed, the
+layout that a clean checkout of commit 9be22a5 builds passes the whole
+sign-off with the release bars (``SIGNOFF PASS``, 28 checks) and every own
+check, with nothing open (run 13_scan_order). It is release 1.0.
 

@@ -217,3 +217,27 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - closes
      - 93 after routing, 54 final (deck: 7)
      - 33,361 (cells 9,251 without fill and taps)
+   * - 13_scan_order, chains in column bands with the band order still lost
+     - global routing (stopped)
+     - -366.8 ps at global routing
+     - -98,569 ps
+     - -74.1 ps
+     - 44% of the die over what detailed routing can meet, 118,089 edges short
+     - not routed
+     - not read
+   * - 13_scan_order, clean checkout of c315775 (band order kept, 5 um column bands)
+     - sign-off, SIGNOFF FAIL (slack; routing, drc, lvs, electrical only on their open rows)
+     - -36.4 ps func SS (scan_in[14])
+     - -48.5 ps
+     - +7.5 ps func and shift FF
+     - free tracks on every gcell edge
+     - 0 after routing, 0 final (deck: 0)
+     - 33,152 (cells 9,042 without fill and taps)
+   * - 13_scan_order, clean checkout of 9be22a5 (scan-input hold cells trimmed), record and release runs
+     - sign-off, SIGNOFF PASS
+     - +48.4 ps func SS
+     - 0
+     - +7.5 ps func and shift FF
+     - free tracks on every gcell edge
+     - 0 after routing, 0 final (deck: 0)
+     - 33,152 (cells 9,042 without fill and taps)

@@ -13,17 +13,17 @@ bae,bench_full_start_ns,20359
 bae,bench_idle_end_ns,25069
 bae,bench_idle_start_ns,22869
 bae,bench_read_latency_emu_cycles,7
-bae,cell_area_um2,9251.01
+bae,cell_area_um2,9041.61
 bae,core_area_um2,51159
 bae,die_area_um2,52154.6
 bae,excepted_endpoints,680
 bae,exceptions,25
-bae,hold_slack_ns,0.008202
+bae,hold_slack_ns,0.007501
 bae,max_delays_ns,0.909
 bae,multicycles,1
 bae,period_ns,0.909
-bae,power_mw,152.027
-bae,setup_slack_ns,0.02563
+bae,power_mw,148.299
+bae,setup_slack_ns,0.048365
 bae,synth_cells,49737
-bae,timed_endpoints,46962
-bae,wire_length_um,1.38064e+06
+bae,timed_endpoints,46966
+bae,wire_length_um,1.06866e+06
