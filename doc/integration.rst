@@ -11,11 +11,9 @@ serves all three. The tile is one flat level in ASAP7 with 33
 fakeram_256x64 and 4 fakeregfile_64x64 macros. Port behaviour is given in
 the interface specification.
 
-The layout figures below are those of run 12, the layout that a
-clean-checkout ``make signoff`` built from commit 6bcd8c5. That layout is
-not signed off: routing, DRC, LVS and one slew pin are open (README,
-Status), and the outline, pins, mesh and timing below are unaffected by
-them. Figures that rest on
+The layout figures below are those of run 13, the layout that a
+clean-checkout ``make signoff`` built from commit 9be22a5 and signed off
+with the release bars (release 1.0). Figures that rest on
 the macros' typical-only Liberty are estimates (see Estimates).
 
 Outline and pins
@@ -33,7 +31,7 @@ over the middle 80% of the edge, with the interface clock in the middle of
 the group and its reset just before it. Every pin is snapped to a track of
 its layer, so the step between pins takes two values.
 
-.. table:: Pins in run 12 (um)
+.. table:: Pins in run 13 (um)
 
    =====  =====  ====  ===================  ==============  ===================
    edge   layer  pins  span                 step            clock pin
@@ -61,7 +59,7 @@ south  ring_in_data, ring_in_header, ring_in_ready, ring_in_valid, rst_ring_n,
 north  scan_en, scan_in, rst_core_n, clk_core, scan_mode, scan_out
 =====  ========================================================================
 
-In run 12 the pin shapes touch the die edge and measure 0.084 x 0.024 um on
+In run 13 the pin shapes touch the die edge and measure 0.084 x 0.024 um on
 M4, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6, and no signal net
 goes above M7. Signals are routed on M2 to M7, and M8 and M9 carry the
 supply mesh only.
@@ -75,7 +73,7 @@ M9 straps run the height of the core (y 1.071 to 192.249 um) and are the
 tile's supply pins, so the chip's bumps or straps must land on them. Every
 mesh strap is 1.8 um wide, with one of each net every 12.5 um.
 
-.. table:: Top mesh in run 12 (um)
+.. table:: Top mesh in run 13 (um)
 
    =====  ==========  ===  ===========================  ======
    layer  direction   net  centrelines                  straps
@@ -86,14 +84,14 @@ mesh strap is 1.8 um wide, with one of each net every 12.5 um.
    M8     horizontal  VDD  y = 9.33 + 12.5 k to 184.33  15
    =====  ==========  ===  ===========================  ======
 
-The static drop analysis of run 12 took the supply from package bumps above
+The static drop analysis of run 13 took the supply from package bumps above
 the tile, one per rail every 50 um in both directions. VDD and VSS bumps
 alternate 25 um apart along common rows at y = 25, 75, 125 and 175 um. Each
 bump lands on a 16 um pad, which feeds every M9 strap of its net lying
 wholly under it at nine points 2 um apart. The points are written from the
 final DEF by scripts/power_sources.py.
 
-.. table:: Feed points of the drop analysis in run 12
+.. table:: Feed points of the drop analysis in run 13
 
    ===  =============================  ====  ==============  ===========
    net  pad centres (um)               pads  straps per pad  feed points
@@ -104,9 +102,9 @@ final DEF by scripts/power_sources.py.
 
 The analysis took the specification's 2.0 mW for each fakeram_256x64 and
 1.2 mW for each fakeregfile_64x64 (70.8 mW in all), and added the power that
-the macros' Liberty and the standard cells give for the workload. In run 12
-that made 152.0 mW at TT, with 42.6 mW from the macros' Liberty and 38.7 mW
-of standard cells, and the worst static drop was 1.58% on VDD (11.0 mV) and
+the macros' Liberty and the standard cells give for the workload. In run 13
+that made 148.3 mW at TT, with 42.4 mW from the macros' Liberty and 35.1 mW
+of standard cells, and the worst static drop was 1.66% on VDD (11.6 mV) and
 1.30% on VSS (9.1 mV) at 0.7 V, against 3% per rail. The 3% was judged on
 the tile alone, from ideal bumps, so the chip's drop down to the bumps adds
 to these figures, and a sparser feed needs a new analysis.
@@ -140,29 +138,29 @@ derates, and the mean is sign-off's mean arrival, from which the port
 budgets count. Fabric tiles that exchange design-side signals with ``bae``
 should match the clk_emu mean at each corner.
 
-.. table:: Clock arrival in run 12 (ps)
+.. table:: Clock arrival in run 13 (ps)
 
    ========  ======  ========  =====  ======  ====
    clock     corner  earliest  mean   latest  skew
    ========  ======  ========  =====  ======  ====
-   clk_core  SS      289.0     314.8  342.2   53.1
-   clk_core  TT      209.6     230.2  249.7   40.1
-   clk_core  FF      165.7     183.8  202.2   36.5
-   clk_emu   SS      279.9     296.8  321.7   41.8
-   clk_emu   TT      209.5     221.6  238.8   29.4
-   clk_emu   FF      167.9     180.2  193.2   25.3
-   clk_host  SS      300.2     329.9  354.1   53.8
-   clk_ring  SS      285.1     308.6  331.6   46.5
+   clk_core  SS      265.3     298.5  317.0   51.7
+   clk_core  TT      194.1     217.9  232.9   38.8
+   clk_core  FF      155.7     174.2  187.6   31.9
+   clk_emu   SS      284.7     300.9  323.3   38.7
+   clk_emu   TT      209.7     221.0  238.3   28.6
+   clk_emu   FF      166.1     177.8  191.8   25.7
+   clk_host  SS      298.8     329.8  351.2   52.4
+   clk_ring  SS      282.7     301.9  322.2   39.5
    ========  ======  ========  =====  ======  ====
 
 The specification allows 380 ps of insertion on clk_core and clk_emu and
 60 ps of skew in each domain, macro clock pins counted. At TT and FF the
-skew of clk_host in run 12 was 39.3 and 28.9 ps, and that of clk_ring 33.3
-and 24.6 ps. The latest clk_host and clk_ring sinks are the lockup latches
-of the scan chains, which open on the falling edge. In shift the scan clock
-enters all four trees, which are balanced at their roots by pairs of
-inverters to within 10 ps of the latest. Its mean arrival in run 12 was
-314.6 ps at SS, 230.2 ps at TT and 183.9 ps at FF.
+skew of clk_host in run 13 was 37.6 and 27.3 ps, and that of clk_ring 29.1
+and 21.7 ps. The latest clk_host sink at SS is the lockup latch of scan
+chain 14, which opens on the falling edge. In shift the scan clock enters
+all four trees, which are balanced at their roots by pairs of inverters to
+within 10 ps of the latest. Its mean arrival in run 13 was 299.7 ps at SS,
+218.8 ps at TT and 174.9 ps at FF.
 
 Port timing
 -----------
@@ -188,11 +186,13 @@ uncertainty. The constraints drive every input from a BUFx4_ASAP7_75t_R and
 load every output with 5 fF. The resets are bounded to 909 ps from the pin
 to their synchronizers, with no hold check.
 
-The thinnest input margin of run 12 is hold on the design side at FF,
-+12.6 ps (emu_req_wdata[10] into u_emu.request_q). A fabric register whose
+The thinnest input margin of run 13 is hold on the design side at FF,
++26.5 ps (emu_req_wdata[67] into u_emu.request_q). A fabric register whose
 clk_emu arrives ahead of the tile's mean must cover the difference with its
-clock-to-output and wire delay. Output setup kept at least +444.4 ps at SS
-and output hold +62.2 ps at FF in run 12.
+clock-to-output and wire delay. Output setup kept at least +480.9 ps at SS
+(host_rsp_data[3]) and output hold +44.6 ps at FF (emu_rsp_rdata[116]) in
+run 13. These port margins were timed in OpenROAD on sign-off's parasitics
+of that corner, with the budgets counted from sign-off's reference register.
 
 Resets
 ------
@@ -260,9 +260,9 @@ In functional mode scan_mode and scan_en must be held low. For shift the
 tester sets both high, holds every reset high and drives the 100 MHz scan
 clock into all four clock ports with aligned edges. Every port has 40% of
 the scan period (4,000 ps) each way from the mean clk_scan arrival. Shift
-hold in run 12 kept +24.5 ps at SS, +13.8 ps at TT and +8.2 ps at FF. The
+hold in run 13 kept +21.8 ps at SS, +14.2 ps at TT and +7.5 ps at FF. The
 chain table, with the length, domains and lockup latches of each chain, is
-in the plan, section Scan. Every chain holds 637 flip-flops, except chain 2
+in the plan, section Scan. Every chain holds 637 flip-flops, except chain 10
 with 625. Note that only functional mode and
 shift are timed, and capture with scan_mode high and scan_en low has no mode
 of its own.
@@ -301,8 +301,8 @@ otherwise be counted into every arc. Their setup and hold arcs carry the
 5% on-chip-variation derate of the block's constraints, but their
 clock-to-output arcs do not, so the chip must derate the block's cell
 delays by 5% as it derates its own. With that derate, outputs agree with
-flat timing of the routed block within 1.2 ps in run 12, and inputs within
-7.0 ps at SS, 4.3 ps at TT and 3.4 ps at FF, the model being the more
+flat timing of the routed block within 1.1 ps in run 13, and inputs within
+6.2 ps at SS, 4.6 ps at TT and 3.4 ps at FF, the model being the more
 pessimistic (``make handoff-check`` compares 18 ports of the three
 interfaces at each corner against a 10 ps limit). The reset pins get ordinary setup and hold
 arcs, which are tighter than the block's own bound on them, and scan_mode,
@@ -317,9 +317,9 @@ only, so these figures are estimates:
 * timing through the macros at SS and FF, which the constraints derate by
   10% each way instead of 5%. This includes the 50 ps hold of the macro
   inputs and the macros' read paths.
-* the macros' power, 113.4 mW of the 152.0 mW at TT in run 12.
-* the static drop that this power causes, 1.58% on VDD and 1.30% on VSS in
-  run 12.
+* the macros' power, 113.2 mW of the 148.3 mW at TT in run 13.
+* the static drop that this power causes, 1.66% on VDD and 1.30% on VSS in
+  run 13.
 
 The tile's Liberty models carry the same estimate in every arc that passes
 a macro. The idle-power ratio counts standard cells only.
