@@ -387,6 +387,10 @@ own responses may pass or follow packets in transit.
      - ERROR
      - read, write 1 to clear
      - sticky error bits, below
+   * - 0x18
+     - ERROR_ACCESS
+     - read
+     - the design access that set error bit 0, below (from release 1.1)
 
 While busy is high, writes to DESC_INDEX, DESC_DATA_LOW, DESC_DATA_HIGH and
 DESC_COMMAND are ignored. A descriptor access ends by clearing busy. Other
@@ -408,6 +412,62 @@ registers reset to zero.
      - a descriptor write was refused
    * - 4
      - a descriptor access was cut short by a core reset
+
+Apart from rst_ring_n, only a write to ERROR clears error bits, and it
+clears the bits that are 1 in its data. When an event sets a bit at the
+same clk_ring edge as a write clears it, the bit stays set.
+
+Recorded design access
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, ERROR_ACCESS tells which design-side access set error
+bit 0, so that a wrong memory map can be found from the ring.
+
+.. list-table:: ERROR_ACCESS
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - valid, always equal to bit 0 of ERROR
+   * - 30:23
+     - memory number of the recorded access
+   * - 22:0
+     - word index of the recorded access
+
+While bit 31 is low, the whole register reads as zero. When bit 0 of ERROR
+goes from 0 to 1 because of an out-of-range design access, ERROR_ACCESS
+takes that access's memory number and index. While bit 0 stays set, later
+out-of-range design accesses leave ERROR_ACCESS unchanged. Clearing bit 0
+of ERROR clears ERROR_ACCESS with it. Writes to ERROR_ACCESS are ignored
+and answered without the error bit. Out-of-range backdoor words (bit 1)
+are not recorded.
+
+An out-of-range design access reaches ERROR and ERROR_ACCESS at a clk_ring
+edge no later than 100 ns (10 clk_ring cycles) after the clk_emu edge that
+took it. The events travel to the ring side one at a time and in the order
+of the accesses. An event that cannot leave at once waits, and the events
+of later accesses that come while one waits are merged into the waiting
+one, so the merged accesses are never recorded. The 100 ns are the wait for
+the event ahead (one trip to the ring side and the acknowledge back, about
+45 ns), the trip of the waiting event (about 40 ns, synchronizer and load)
+and the pipeline to the range check (6 clk_core cycles).
+
+A clearing write to ERROR takes effect at a clk_ring edge after its data
+flit is taken on ring_in, and before the response's header leaves on
+ring_out. So, once the response has left, ERROR_ACCESS records the first
+out-of-range design access whose event arrives after the clear. That is an
+access taken no earlier than 100 ns before the data flit was taken, and no
+later than the first out-of-range design access taken after the response
+left. With no out-of-range design access in that interval, ERROR_ACCESS
+records exactly the first one taken after the response left, within
+100 ns of it.
+
+For example, take three out-of-range accesses A, B and C, 10 ns apart,
+after a long quiet time with bit 0 clear. A's event leaves at once, B's
+waits for it, and C is merged into B. A sets bit 0 and is recorded. If the
+host clears ERROR after A has arrived and before B arrives, B sets bit 0
+again and is recorded, and C is never seen.
 
 Accesses that meet
 ------------------
@@ -478,7 +538,10 @@ values through any reset. In particular:
   backdoor and ring carry on.
 * rst_core_n alone: every port's logic behind the core is reset. The ring
   keeps passing packets. A descriptor access in progress ends with busy
-  cleared and error bit 4 set. The backdoor restarts as below.
+  cleared and error bit 4 set. The backdoor restarts as below. ERROR and
+  ERROR_ACCESS keep their values. The error events of accesses taken in
+  the 100 ns before rst_core_n falls may or may not arrive, and those of
+  accesses taken after it rises always do (from release 1.1).
 * rst_host_n alone: the backdoor restarts as below. The design side and the
   ring carry on.
 * rst_ring_n alone: the ring registers return to zero, ring_in_ready and
@@ -486,7 +549,9 @@ values through any reset. In particular:
   progress may or may not take effect. Packets inside the tile are lost,
   and a packet that the tile had half sent or half taken is dropped at the
   next node or here, as described under Ring. The design side and the
-  backdoor carry on.
+  backdoor carry on. The error events of accesses taken from 100 ns before
+  rst_ring_n falls until it rises may or may not arrive, and those of
+  accesses taken after it rises always do.
 
 After any reset that reaches the backdoor (rst_core_n or rst_host_n), both
 FIFOs and the burst engine are empty and the results of backdoor accesses
