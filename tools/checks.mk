@@ -1,7 +1,8 @@
 # Tool command lines of the project's own sign-off checks. The simulator is poppy,
 # layout sessions are laypnr and the small clock case is synthesized with gatesyn.
 
-CHECKS := build/checks
+CHECKS ?= build/checks
+FUNC_SDC ?= constraints/func.sdc
 CHECK_THREADS := 2
 CHECK_PLATFORM := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 
@@ -77,7 +78,7 @@ clock_tree = mkdir -p $(5); status=0; for corner in $(CHECK_CORNERS); do \
 
 check-clock:
 	@test -n "$(CHECK_TREE_DB)" || { echo "CHECK clock_tree none - FAIL"; echo "note: no database with a clock tree"; exit 1; }
-	@$(call clock_tree,$(CHECK_TREE_DB),constraints/func.sdc,$(CHECK_SPEF),$(CHECK_DOMAINS),$(CHECKS)/clock)
+	@$(call clock_tree,$(CHECK_TREE_DB),$(FUNC_SDC),$(CHECK_SPEF),$(CHECK_DOMAINS),$(CHECKS)/clock)
 
 # Small four-clock case taken through clock tree, routing and extraction
 CLOCK_CASE := $(CHECKS)/clock_case
@@ -116,7 +117,7 @@ $(POWER)/workload.vcd: $(CELL_MODELS) $(POWER_NETLIST) $(RTL_FILES) $(BENCH_FILE
 	@test -s $@ || { echo "CHECK idle_power_ratio_pct none 15 FAIL"; tail -5 $(POWER)/gate_workload.log; exit 1; }
 
 # Power ratio session: database, windows file, log
-power_ratio = CHECK_DB=$(1) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(subst %,TT,$(CHECK_SPEF)) CHECK_VCD=$(POWER)/workload.vcd \
+power_ratio = CHECK_DB=$(1) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(subst %,TT,$(CHECK_SPEF)) CHECK_VCD=$(POWER)/workload.vcd \
 		CHECK_SCOPE=bae_tb/dut CHECK_WINDOWS="$$(cat $(2))" CHECK_WORK=$(dir $(3)) \
 		$(CHECK_PNR) scripts/power_ratio.tcl > $(3) 2>&1; \
 	$(LOG_CHECK) $(3) --status $$? --expect idle_power_ratio_pct
