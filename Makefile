@@ -83,6 +83,92 @@ $(STAMPS)/eco.sha: FORCE | $(BUILD)/7_clock.odb
 
 include tools/flow.mk
 
+# ECO of release 1.1 on the final database of release 1.0. The patch in eco/
+# applies to a copy of the RTL, testbench and constraints in the ECO's build
+# folder; the frozen files and 1.0's stages stay as they are.
+ECO := eco1
+ECO_BUILD := build/$(DESIGN)_$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_PATCH := eco/$(ECO).patch
+ECO_REGISTERS := eco/$(ECO).registers
+ECO_FUNC_SDC := $(ECO_SOURCE)/constraints/func.sdc
+ECO_SHIFT_SDC := $(ECO_SOURCE)/constraints/shift.sdc
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ECO_FINAL := 8_$(ECO)
+eco_design_files = $(shell python3 -c 'import json, sys; design = json.load(open("$(ECO_SOURCE)/design.json")); \
+	print(" ".join(design["$(1)"] if "$(1)" == "files" else design["bench"]["files"]))')
+
+$(ECO_STAMPS)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCH) scripts/eco_source.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*.sdc)),)
+
+$(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.sha
+	python3 scripts/eco_source.py $(ECO_PATCH) $(ECO_SOURCE)
+
+$(ECO_STAMPS)/synth.sha: FORCE | $(ECO_SOURCE)/design.json
+	$(call stamp,$(ECO_STAMPS)/source.sha tools/synth.tcl scripts/unit_report.tcl flow/settings.tcl tools/layout_hooks.tcl,$(SLICES))
+
+# Cones of the patch, from its synthesis, against the netlist of 1.0's final layout
+$(ECO_STAMPS)/cones.sha: FORCE | $(ECO_BUILD)/1_synth.v $(BUILD)/7_eco.odb
+	$(call stamp,$(ECO_STAMPS)/synth.sha $(STAMPS)/eco.sha $(ECO_REGISTERS) scripts/eco_cones.py scripts/netlist.py,)
+
+$(ECO_BUILD)/eco_patch.tcl: $(ECO_STAMPS)/cones.sha
+	python3 scripts/eco_cones.py $(ECO_BUILD)/1_synth.v $(BUILD)/7_eco.v $(ECO_REGISTERS) $@ --prefix $(ECO)_
+
+# The functional round on a copy of 1.0's final database, a shift round for
+# hold and slew on the routed wires, and a last functional round for hold
+$(ECO_STAMPS)/edits.sha: FORCE | $(ECO_BUILD)/eco_patch.tcl
+	$(call stamp,$(ECO_STAMPS)/cones.sha flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl flow/$(ECO)_edits.tcl,)
+
+$(ECO_STAMPS)/shift.sha: FORCE | $(ECO_BUILD)/8_edits.odb
+	$(call stamp,$(ECO_STAMPS)/edits.sha flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl flow/$(ECO)_hold.tcl,)
+
+$(ECO_STAMPS)/final.sha: FORCE | $(ECO_BUILD)/8_shift.odb
+	$(call stamp,$(ECO_STAMPS)/shift.sha flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl flow/$(ECO)_hold.tcl,)
+
+$(ECO_BUILD)/$(ECO_FINAL).gds: $(ECO_BUILD)/$(ECO_FINAL).odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py $(ECO_BUILD)/$(ECO_FINAL).def $@
+
+.PHONY: $(ECO) $(ECO)-source $(ECO)-function $(ECO)-checks $(ECO)-power-sources $(ECO)-frozen $(ECO)-equiv $(ECO)-signoff
+$(ECO)-source: $(ECO_SOURCE)/design.json
+$(ECO): $(ECO_BUILD)/$(ECO_FINAL).gds
+
+# Function checks of the ECO's configuration on the patched RTL and testbench
+$(ECO)-function: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(ECO)_function
+
+# Own checks on the ECO's layout, with its RTL, testbench, constraints and stitch report
+ECO_CHECKS := BUILD=$(ECO_BUILD) CHECKS=build/checks_$(ECO) CHECK_STAGES=$(ECO_FINAL) \
+	SIGNOFF_PARASITICS=build/signoff/$(DESIGN)_$(ECO)/parasitics FUNC_SDC=$(ECO_FUNC_SDC) \
+	CHECK_STITCH_LOG=$(ECO_LOGS)/8_edits.log
+$(ECO)-checks: $(ECO_SOURCE)/design.json
+	$(MAKE) checks $(ECO_CHECKS) RTL_FILES="$(call eco_design_files,files)" BENCH_FILES="$(call eco_design_files,bench)"
+	$(call check_floorplan,$(ECO_BUILD)/$(ECO_FINAL).odb,$(ECO))
+
+$(ECO)-power-sources: $(ECO_BUILD)/$(ECO_FINAL).odb
+	python3 scripts/power_sources.py $(ECO_BUILD)/$(ECO_FINAL).def $(ECO_BUILD)/power_sources.toml
+	@cmp -s $(ECO_BUILD)/power_sources.toml signoff/bae.power.toml || \
+		{ echo "signoff/bae.power.toml differs from the ECO's layout"; exit 1; }
+
+# The committed [frozen] table must list exactly the cells that the layout's ECO removed
+$(ECO)-frozen: $(ECO_BUILD)/$(ECO_FINAL).odb
+	python3 scripts/eco_frozen.py $(ECO_LOGS)/8_edits.log $(ECO_BUILD)/frozen.toml --start $(BUILD)/7_eco.def
+	@cmp -s $(ECO_BUILD)/frozen.toml signoff/$(DESIGN)_$(ECO).frozen.toml || \
+		{ echo "signoff/$(DESIGN)_$(ECO).frozen.toml differs from the layout: copy $(ECO_BUILD)/frozen.toml"; exit 1; }
+
+# Equivalence of the ECO's final netlist with the patched RTL
+$(ECO)-equiv: $(ECO_BUILD)/$(ECO_FINAL).odb
+	$(MAKE) equiv BUILD=$(ECO_BUILD) RTL_FILES="$(call eco_design_files,files)" \
+		EQUIV_NETLIST=$(ECO_BUILD)/$(ECO_FINAL).v EQUIV_DIR=$$(readlink -f build)/equiv_$(ECO)
+
+$(ECO)-signoff: $(ECO) $(ECO)-power-sources $(ECO)-frozen
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
+	$(MAKE) $(ECO)-checks || status=1; $(MAKE) $(ECO)-equiv || status=1; exit $$status
+
+include tools/eco.mk
+
 # Checks
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	$(call check_floorplan,$(BUILD)/2_floorplan.odb,floorplan)
@@ -120,7 +206,7 @@ gate-selftest:
 		else echo "gate-selftest: the gate failed as it must"; fi
 
 # The landing check
-test: function route gate gate-selftest check-floorplan early checks-ci equiv
+test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function
 
 # Bump feed points for the static drop, from the final DEF. The committed copy
 # in signoff/ must equal the one made from the layout being signed off.
