@@ -6,6 +6,8 @@
 # views back.
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_STAGE ?= 7_eco
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -21,7 +23,7 @@ HANDOFF_PORTS := emu_req_valid emu_req_index[0] emu_req_wdata[62] emu_req_ready 
 HANDOFF_PORT_LIMIT := 10
 
 HANDOFF_ENV := PLATFORM_DIR=$(CHECK_PLATFORM) RESULTS=$(abspath $(BUILD)) REPORTS=$(abspath $(REPORTS)) \
-	HANDOFF_DIR=$(abspath $(HANDOFF))
+	HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR)
 HANDOFF_PNR := $(HANDOFF_ENV) laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_OPENROAD := $(HANDOFF_ENV) openroad -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_STA := $(HANDOFF_ENV) sta -threads $(HANDOFF_THREADS) -no_splash -exit
@@ -39,7 +41,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_ABSTRACT) $(HANDOFF_SPEFS) $
 # The final layout is read, never remade: its files are summed into a stamp
 # instead of being prerequisites, so that a change in the flow's inputs cannot
 # start the layout stages from here.
-HANDOFF_LAYOUT := $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.gds
+HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_STAGE).odb $(BUILD)/$(HANDOFF_STAGE).def $(BUILD)/$(HANDOFF_STAGE).v $(BUILD)/$(HANDOFF_STAGE).gds
 $(STAMPS)/handoff.sha: FORCE
 	@for file in $(HANDOFF_LAYOUT); do test -f $$file || { echo "handoff: no $$file, make gds first"; exit 1; }; done
 	$(call stamp,$(HANDOFF_LAYOUT),)
@@ -47,12 +49,12 @@ $(STAMPS)/handoff.sha: FORCE
 handoff: $(HANDOFF)/MANIFEST.txt
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --layout $(BUILD)/7_eco.odb \
+	python3 scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --layout $(BUILD)/$(HANDOFF_STAGE).odb \
 		--expect $(notdir $(HANDOFF_VIEWS))
 
 $(HANDOFF)/$(DESIGN).gds: $(STAMPS)/handoff.sha
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/7_eco.gds $@
+	cp $(BUILD)/$(HANDOFF_STAGE).gds $@
 
 $(HANDOFF_ABSTRACT) &: $(STAMPS)/handoff.sha scripts/handoff_abstract.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
@@ -66,7 +68,7 @@ $(HANDOFF_SPEFS) &: $(STAMPS)/handoff.sha scripts/handoff_extract.tcl flow/setti
 		> /dev/null || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
 	@grep -h "RCX-0045" $(HANDOFF_LOGS)/extract.log
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef constraints/func.sdc scripts/handoff_model.tcl flow/settings.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_SDC_DIR)/func.sdc scripts/handoff_model.tcl flow/settings.tcl
 	HANDOFF_CORNER=$* $(HANDOFF_PNR) -log $(HANDOFF_LOGS)/model_$*.log scripts/handoff_model.tcl > /dev/null \
 		|| { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
 	@grep -h "LPN-0006" $(HANDOFF_LOGS)/model_$*.log
@@ -75,21 +77,21 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef constraints/func.sdc scr
 handoff_sdc = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/sdc_$(1)_$(2).log \
 	scripts/handoff_sdc.tcl > /dev/null || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
 
-$(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF)/$(DESIGN)_%.spef constraints/func.sdc scripts/handoff_sdc.tcl flow/settings.tcl
+$(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_SDC_DIR)/func.sdc scripts/handoff_sdc.tcl flow/settings.tcl
 	$(call handoff_sdc,func,$*)
 
-$(HANDOFF)/$(DESIGN)_shift_%.sdc: $(HANDOFF)/$(DESIGN)_%.spef constraints/shift.sdc scripts/handoff_sdc.tcl flow/settings.tcl
+$(HANDOFF)/$(DESIGN)_shift_%.sdc: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_SDC_DIR)/shift.sdc scripts/handoff_sdc.tcl flow/settings.tcl
 	$(call handoff_sdc,shift,$*)
 
 # Own checks on the same layout, copied in as their logs
 $(HANDOFF)/hold_buffers.log: $(STAMPS)/handoff.sha scripts/hold_buffers.tcl
 	@mkdir -p $(HANDOFF)
-	$(MAKE) --no-print-directory check-hold CHECK_STAGES=7_eco
+	$(MAKE) --no-print-directory check-hold CHECK_STAGES=$(HANDOFF_STAGE)
 	cp $(CHECKS)/hold/check.log $@
 
 $(HANDOFF)/power_ratio.log: $(STAMPS)/handoff.sha scripts/power_ratio.tcl
 	@mkdir -p $(HANDOFF)
-	$(MAKE) --no-print-directory check-power CHECK_STAGES=7_eco
+	$(MAKE) --no-print-directory check-power CHECK_STAGES=$(HANDOFF_STAGE)
 	cp $(CHECKS)/power/ratio.log $@
 
 # Read-back checks
@@ -99,7 +101,7 @@ $(HANDOFF_CHECKS)/wrapper.v: $(HANDOFF)/$(DESIGN).v scripts/handoff_wrapper.py
 
 # Abstract and model on the wrapper: corner, LEF, Liberty, log
 handoff_block = HANDOFF_CORNER=$(1) HANDOFF_LEF=$(2) HANDOFF_LIB=$(3) HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/wrapper.v \
-		HANDOFF_DEF=$(BUILD)/7_eco.def $(HANDOFF_PNR) scripts/handoff_check_block.tcl > $(4) 2>&1; \
+		HANDOFF_DEF=$(BUILD)/$(HANDOFF_STAGE).def $(HANDOFF_PNR) scripts/handoff_check_block.tcl > $(4) 2>&1; \
 	$(LOG_CHECK) $(4) --status $$? --expect lef_size_error_dbu lef_missing_pins lef_misplaced_pins \
 		lef_supply_layers_missing lef_signal_layers_unobstructed \
 		$(foreach name,lib_link_warnings lib_missing_pins lib_missing_arcs lib_untimed_ports,$(name)_$(1))
@@ -136,7 +138,7 @@ handoff-check: $(HANDOFF)/MANIFEST.txt $(HANDOFF_CHECKS)/wrapper.v
 	done; \
 	python3 scripts/handoff_compare.py $(HANDOFF_CHECKS) $(HANDOFF)/ports.txt --corners $(HANDOFF_CORNERS) \
 		--limit $(HANDOFF_PORT_LIMIT) || status=1; \
-	python3 scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --layout $(BUILD)/7_eco.odb \
+	python3 scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --layout $(BUILD)/$(HANDOFF_STAGE).odb \
 		--expect $(notdir $(HANDOFF_VIEWS)) ports.txt || status=1; \
 	test $$status = 0
 
