@@ -20,7 +20,7 @@ export REPORTS := $(abspath $(REPORTS))
 STAGES := synth floorplan pdn place cts route finish
 FLOW_STAGE ?= route
 
-.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture doc-picture check-floorplan early function gate gate-selftest power-sources test signoff clean-flow FORCE
+.PHONY: all flow synth floorplan pdn place cts route finish gds eco picture doc-picture check-floorplan early function gate gate-selftest power-sources function-paths test signoff clean-flow FORCE
 all: flow
 flow: $(FLOW_STAGE)
 
@@ -101,6 +101,9 @@ ECO_FINAL := 8_$(ECO)
 eco_design_files = $(shell python3 -c 'import json, sys; design = json.load(open("$(ECO_SOURCE)/design.json")); \
 	print(" ".join(design["$(1)"] if "$(1)" == "files" else design["bench"]["files"]))')
 
+# The sub-makes of the own checks, hand-off and equivalence run with BUILD set
+# to the ECO's folder, where these stages would clash with the flow's own
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 $(ECO_STAMPS)/source.sha: FORCE
 	$(call stamp,$(ECO_PATCH) scripts/eco_source.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*.sdc)),)
 
@@ -131,7 +134,10 @@ $(ECO_STAMPS)/final.sha: FORCE | $(ECO_BUILD)/8_shift.odb
 $(ECO_BUILD)/$(ECO_FINAL).gds: $(ECO_BUILD)/$(ECO_FINAL).odb scripts/gds_merge.py
 	python3 scripts/gds_merge.py $(ECO_BUILD)/$(ECO_FINAL).def $@
 
-.PHONY: $(ECO) $(ECO)-source $(ECO)-function $(ECO)-checks $(ECO)-power-sources $(ECO)-frozen $(ECO)-equiv $(ECO)-signoff
+include tools/eco.mk
+endif
+
+.PHONY: $(ECO) $(ECO)-source $(ECO)-function $(ECO)-checks $(ECO)-power-sources $(ECO)-frozen $(ECO)-equiv $(ECO)-handoff $(ECO)-signoff
 $(ECO)-source: $(ECO_SOURCE)/design.json
 $(ECO): $(ECO_BUILD)/$(ECO_FINAL).gds
 
@@ -152,6 +158,16 @@ $(ECO)-power-sources: $(ECO_BUILD)/$(ECO_FINAL).odb
 	@cmp -s $(ECO_BUILD)/power_sources.toml signoff/bae.power.toml || \
 		{ echo "signoff/bae.power.toml differs from the ECO's layout"; exit 1; }
 
+# Hand-off views of release 1.1, read back as 1.0's are. The abstract must be
+# 1.0's, since the ECO keeps the outline, pins and pin order.
+ECO_HANDOFF := $(ECO_CHECKS) HANDOFF_STAGE=$(ECO_FINAL) HANDOFF_SDC_DIR=$(ECO_SOURCE)/constraints
+$(ECO)-handoff: $(ECO)
+	$(MAKE) handoff
+	$(MAKE) handoff handoff-check $(ECO_HANDOFF) RTL_FILES="$(call eco_design_files,files)" \
+		BENCH_FILES="$(call eco_design_files,bench)"
+	cmp $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef
+	@echo "$(ECO)-handoff: the abstract of release 1.1 equals that of release 1.0"
+
 # The committed [frozen] table must list exactly the cells that the layout's ECO removed
 $(ECO)-frozen: $(ECO_BUILD)/$(ECO_FINAL).odb
 	python3 scripts/eco_frozen.py $(ECO_LOGS)/8_edits.log $(ECO_BUILD)/frozen.toml --start $(BUILD)/7_eco.def
@@ -166,8 +182,6 @@ $(ECO)-equiv: $(ECO_BUILD)/$(ECO_FINAL).odb
 $(ECO)-signoff: $(ECO) $(ECO)-power-sources $(ECO)-frozen
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) $(ECO)-checks || status=1; $(MAKE) $(ECO)-equiv || status=1; exit $$status
-
-include tools/eco.mk
 
 # Checks
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
@@ -208,6 +222,25 @@ gate-selftest:
 # The landing check
 test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function
 
+# Worst setup path of the function beside the worst of all, at each corner, on
+# sign-off's parasitics of the layout (PATHS_DEF) in OpenROAD
+PATHS_DEF ?= $(BUILD)/7_eco.def
+PATHS_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+PATHS_SDC ?= constraints/func.sdc
+function-paths:
+	@mkdir -p $(REPORTS)
+	@status=0; for corner in SS TT FF; do \
+		PATH_CORNER=$$corner PATH_DEF=$(PATHS_DEF) PATH_SPEF=$(PATHS_PARASITICS)/$$corner.spef PATH_SDC=$(PATHS_SDC) \
+			PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
+			openroad -threads 4 -no_splash -exit scripts/function_paths.tcl > $(REPORTS)/paths_$$corner.log 2>&1 || status=1; \
+		grep -h "^paths:" $(REPORTS)/paths_$$corner.log; \
+		test $$(grep -c "^paths:" $(REPORTS)/paths_$$corner.log) = 2 || status=1; \
+	done; exit $$status
+
+$(ECO)-function-paths:
+	$(MAKE) function-paths PATHS_DEF=$(ECO_BUILD)/$(ECO_FINAL).def PATHS_PARASITICS=build/signoff/$(DESIGN)_$(ECO)/parasitics \
+		PATHS_SDC=$(ECO_FUNC_SDC) REPORTS=$(ECO_REPORTS)
+
 # Bump feed points for the static drop, from the final DEF. The committed copy
 # in signoff/ must equal the one made from the layout being signed off.
 power-sources: $(BUILD)/7_eco.odb
@@ -215,13 +248,16 @@ power-sources: $(BUILD)/7_eco.odb
 	@cmp -s $(BUILD)/power_sources.toml signoff/bae.power.toml || \
 		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
 
-# Sign-off from a clean build: every stage to GDS, the command and the own checks.
-# The release bars compare the figures with runs/signoff.csv, which a run of its
-# own renews: make signoff SIGNOFF_MODE=--record.
+# Sign-off from a clean build: every stage to GDS, the command and the own checks,
+# for release 1.0 and then for the ECO of release 1.1. The two run one after the
+# other, since a sign-off run alone takes most of the machine's memory. The
+# release bars compare the figures with runs/signoff.csv, which a run of its own
+# renews: make signoff SIGNOFF_MODE=--record.
 SIGNOFF_MODE ?= --release
 signoff: gds power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
-	$(MAKE) checks || status=1; $(MAKE) checks-selftest || status=1; exit $$status
+	$(MAKE) checks || status=1; $(MAKE) checks-selftest || status=1; \
+	$(MAKE) $(ECO)-signoff || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

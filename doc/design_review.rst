@@ -3,7 +3,9 @@ Busia-BAE design review
 
 The plan was reviewed against the requirements before design work started,
 and a second review settled four cases in the reset and phase logic (S1 to
-S4). S5 was found later by the testbench. Each row gives the failing case
+S4). S5 was found later by the testbench. The ERROR_ACCESS register of
+release 1.1, which adds a crossing, was reviewed on its own plan before its
+patch was written (E1 to E6). Each row gives the failing case
 that was shown, its severity, what changed, and the run or check that
 covers it.
 
@@ -226,3 +228,58 @@ in every testbench run.
      - +test=reset_ring (resets between a request's header and its data
        flit, packets cut short by a reset of the previous node), the ring
        unit testbench ``tests/unit/ring_node_tb.sv``
+   * - E1
+     - An out-of-range design access taken soon after rst_core_n rises sends
+       its event while the ring side still masks events of the core reset.
+       The ring side's record followed the masked toggle, so the echo came
+       back and the access was never recorded.
+     - serious
+     - While the mask is asserted the ring side's record of the toggles is
+       held at their reset value, so a toggle that the core makes after its
+       reset is seen once the mask lifts.
+     - +test=reset_core and +test=reset_core +seed=2 (an out-of-range
+       access in the first cycle after the reset, which must be recorded)
+   * - E2
+     - With the core reset applied at a clock edge, a toggle left at 1 by
+       an earlier event returns to 0 before the mask is seen, and the ring
+       side records the stale memory number and index.
+     - serious (for a reset applied at an edge)
+     - As E1: the record is held at the toggles' reset value under the
+       mask, so the return to 0 is never an event.
+     - +test=reset_core (resets falling 2, 10 and 20 ns after an access,
+       with the recorded access held to those taken)
+   * - E3
+     - With the echo taken from the synchronizer's output, the core side
+       sees the echo before the ring side has loaded the pair, takes the
+       next event and changes the pair, so a later access is recorded as
+       the first.
+     - serious
+     - The echo is synchronized from the ring side's record, which changes
+       at the edge at which ERROR_ACCESS loads. The pair is held from the
+       toggle until that echo.
+     - +test=errors (two and three accesses 9 to 11 ns apart, the first
+       recorded exactly), sign-off crossings (qualified entry)
+   * - E4
+     - A pulse that arrives at the edge at which the pending event leaves
+       could carry the pending pair a second time.
+     - minor
+     - None needed: as in release 1.0 such a pulse is merged into the
+       leaving event, and the pending pair is loaded only when a pulse
+       finds nothing pending.
+     - +test=errors (three accesses with the clearing write swept across
+       the second one's arrival: the third is never recorded)
+   * - E5
+     - The first text of the change gave its windows in internal times
+       ("while the core is in reset") and said that later events merge
+       into the first, so a testbench could not be written from it.
+     - minor
+     - The interface gives every window from the pins, states the merge
+       rule and derives the 100 ns bound.
+     - the testbench's model of ERROR_ACCESS, in every run
+   * - E6
+     - If a clearing write and an event meet at one edge, a register with
+       a valid bit of its own could read valid while ERROR bit 0 is clear.
+     - minor
+     - ERROR_ACCESS stores only the memory number and index, and its bit 31
+       is read from ERROR bit 0, which keeps its set-wins priority.
+     - every read of ERROR and ERROR_ACCESS in every run

@@ -693,9 +693,11 @@ change of branch or domain along a chain, clocked by the launching side and
 open while its clock is low. It turns the tree difference into half a scan
 period of hold margin. The three hops from clk_emu, clk_host and clk_ring
 into clk_core carry shift data only. In functional mode the scan inputs
-behind them are not selected, so the constraints take the clk_host and
-clk_ring hops out of functional timing, and the clk_emu hop is timed as an
-ordinary clk_emu to clk_core path.
+behind them are not selected, so the constraints bound the clk_host and
+clk_ring hops like a crossing, to one clk_core period from the lockup
+latch with hold unchecked, and the clk_emu hop is timed as an ordinary
+clk_emu to clk_core path. Shift mode times all three with the one scan
+clock.
 
 The chains as stitched at placement (run 13_scan_order):
 

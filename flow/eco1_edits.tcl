@@ -17,7 +17,15 @@ set tie_cells {0 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L}
 set eco_prefix eco1_
 
 
+# Names as the database keeps them: brackets inside a name are escaped, as for
+# the escaped identifiers of the netlists, so that DEF, Verilog and SPEF name
+# the new cells and nets like the existing ones
+proc db_name {name} {
+    string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 proc new_inst {master_name name} {
+    set name [db_name $name]
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no cell $master_name"
@@ -31,6 +39,7 @@ proc new_inst {master_name name} {
 }
 
 proc net_named {name} {
+    set name [db_name $name]
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
@@ -50,7 +59,7 @@ proc reference_net {ref} {
         }
         pin {
             set cut [string last / $name]
-            set inst [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
+            set inst [$::block findInst [db_name [string range $name 0 [expr {$cut - 1}]]]]
             if {$inst eq "NULL"} {
                 error "eco: no instance for $ref"
             }
@@ -106,7 +115,7 @@ foreach name $eco_nets {
     net_named $name
 }
 foreach {inst_name pin ref} $eco_connections {
-    set inst [$block findInst $inst_name]
+    set inst [$block findInst [db_name $inst_name]]
     [$inst findITerm $pin] connect [reference_net $ref]
 }
 
@@ -171,7 +180,7 @@ proc sweep {net} {
 }
 set old_nets {}
 foreach {inst_name pin ref} $eco_rewired {
-    set inst [$block findInst $inst_name]
+    set inst [$block findInst [db_name $inst_name]]
     if {$inst eq "NULL"} {
         error "eco: no register $inst_name"
     }
@@ -246,7 +255,7 @@ set eco_cluster_size 16
 foreach {clock names} $eco_clock_groups {
     set members {}
     foreach name $names {
-        set inst [$block findInst $name]
+        set inst [$block findInst [db_name $name]]
         if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
             lappend members $inst
         }

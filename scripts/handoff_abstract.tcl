@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set output $::env(HANDOFF_DIR)
-read_db $results/7_eco.odb
+read_db $results/$::env(HANDOFF_STAGE).odb
 set block [ord::get_db_block]
 
 # Supply pins

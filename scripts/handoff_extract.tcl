@@ -12,7 +12,7 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
-read_def $results/7_eco.def
+read_def $results/$::env(HANDOFF_STAGE).def
 
 # Cut resistances in ohms, as setRC.tcl of the kit gives them. The DEF carries
 # none, and V9, which setRC.tcl leaves out, takes the value of V8.

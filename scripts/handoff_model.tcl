@@ -10,11 +10,11 @@ set corner $::env(HANDOFF_CORNER)
 # The layout is read from the DEF, as sign-off reads it, because the database
 # keeps the flow's timing aim and the model must come from the tables alone.
 read_kit $corner
-read_def $results/7_eco.def
+read_def $results/$::env(HANDOFF_STAGE).def
 
 # The model counts an input's driving cell into every arc from that input, and
 # the next level brings its own drivers, so set_driving_cell is left out
-set source_sdc [file join [file dirname $flow_dir] constraints func.sdc]
+set source_sdc [file join $::env(HANDOFF_SDC_DIR) func.sdc]
 set model_sdc $output/${design}_model_$corner.sdc
 set stream [open $source_sdc]
 set lines [split [read $stream] "\n"]

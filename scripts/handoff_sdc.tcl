@@ -36,13 +36,13 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
-read_def $results/7_eco.def
+read_def $results/$::env(HANDOFF_STAGE).def
 read_spef $output/${design}_$corner.spef
 
 # Port budgets count from the register nearest the mean clock arrival, which
 # differs by corner, so each corner gets a file of its own
 set ::clock_tree_built 1
-read_sdc [file join [file dirname $flow_dir] constraints $mode.sdc]
+read_sdc [file join $::env(HANDOFF_SDC_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
 
 set sdc $output/${design}_${mode}_$corner.sdc
@@ -53,6 +53,6 @@ close $stream
 file delete $sdc.body
 
 set stream [open $sdc w]
-puts $stream "# $design, mode $mode at $corner, from constraints/$mode.sdc on the routed layout (ps, fF)"
+puts $stream "# $design, mode $mode at $corner, from $::env(HANDOFF_SDC_DIR)/$mode.sdc on the routed layout (ps, fF)"
 puts -nonewline $stream $body
 close $stream
