@@ -195,10 +195,12 @@ PICTURE_DEF ?= $(BUILD)/7_eco.def
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
 
-# The README's floorplan picture of the final layout: macros, and standard cells
-# coloured by unit, 640 pixels wide in 256 colors (ImageMagick)
-doc-picture: $(BUILD)/7_eco.def
-	python3 scripts/floorplan_picture.py --width 640 $(BUILD)/7_eco.def $(REPORTS)/floorplan.ppm
+# The README's floorplan picture of the final layout (DOC_PICTURE_DEF names the
+# ECO's): macros, and standard cells coloured by unit, 640 pixels wide in 256
+# colors (ImageMagick)
+DOC_PICTURE_DEF ?= $(BUILD)/7_eco.def
+doc-picture: $(DOC_PICTURE_DEF)
+	python3 scripts/floorplan_picture.py --width 640 $(DOC_PICTURE_DEF) $(REPORTS)/floorplan.ppm
 	convert $(REPORTS)/floorplan.ppm -colors 256 PNG8:doc/layout.png
 
 # Function: lock, design, bench, coverage and mutants

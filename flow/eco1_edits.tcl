@@ -248,9 +248,13 @@ proc distance_to {inst x y} {
 
 # Clusters: the new flops of one clock net of the patched netlist, in runs of
 # at most eco_cluster_size along x. Each cluster gets a leaf buffer of its own,
-# a copy of the leaf buffer of the nearest existing register on that clock and
-# driven from the same net, so that the existing leaves keep their load and
-# delay. Each cluster also goes into a scan chain as one segment.
+# driven from the same net as the leaf buffer of the nearest existing register
+# on that clock, so that the existing leaves keep their load. Its buffer is
+# one size up from that leaf's, because a copy of the same size came out up to
+# 12 ps later than the latest leaf of 1.0 near the ring node (clk_core skew at
+# SS 61.3 ps, runs/14). Each cluster also goes into a scan chain as one
+# segment. Smaller clusters, leaves higher in the tree, copies of two levels
+# and new loads on the existing leaves all did worse (runs/14).
 set eco_cluster_size 16
 foreach {clock names} $eco_clock_groups {
     set members {}
@@ -314,7 +318,12 @@ foreach cluster $clusters {
                 set parent [$iterm getNet]
             }
         }
-        set buffer [new_inst [[$driver getMaster] getName] ${eco_prefix}clkbuf_leaf_$leaf_count]
+        set leaf_master [[$driver getMaster] getName]
+        set size [lsearch -exact $clock_buffers $leaf_master]
+        if {$size >= 0 && $size + 1 < [llength $clock_buffers]} {
+            set leaf_master [lindex $clock_buffers [expr {$size + 1}]]
+        }
+        set buffer [new_inst $leaf_master ${eco_prefix}clkbuf_leaf_$leaf_count]
         set net [odb::dbNet_create $block ${eco_prefix}clknet_leaf_$leaf_count]
         $net setSigType CLOCK
         foreach iterm [$buffer getITerms] {
@@ -397,20 +406,47 @@ proc scan_driver {iterm} {
     return {}
 }
 
-# Chain of a scan flop: the scan input port that its chain starts from
-proc chain_of {inst} {
-    for {set step 0} {$step < 4000} {incr step} {
-        set pin [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]
-        set source [scan_driver [$inst findITerm $pin]]
-        if {[lindex $source 0] eq "port"} {
-            return [lindex $source 1]
+# Chain of every scan flop, walked back from each scan-out port through the
+# port's buffer and the scan-out gate to the scan input
+proc chain_map {} {
+    set map [dict create]
+    for {set index 0} {$index < 16} {incr index} {
+        set net [[$::block findBTerm scan_out\[$index\]] getNet]
+        set inst ""
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [string match SDF* [[$driver getMaster] getName]]} {
+                set inst $driver
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
-        if {[lindex $source 0] ne "inst"} {
-            return ""
+        if {$inst eq ""} {
+            error "eco: no flop ahead of scan_out\[$index\]"
         }
-        set inst [lindex $source 1]
+        set length 0
+        set source [list inst $inst]
+        while {[lindex $source 0] eq "inst"} {
+            set inst [lindex $source 1]
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                dict set map [$inst getName] $index
+                incr length
+                set source [scan_driver [$inst findITerm SI]]
+            } else {
+                set source [scan_driver [$inst findITerm D]]
+            }
+        }
+        if {[lindex $source 1] ne "scan_in\[$index\]"} {
+            error "eco: chain $index does not lead back to scan_in\[$index\]"
+        }
+        dict set map chain_length_$index $length
     }
-    return ""
+    return $map
 }
 
 # Links A to B of a chain inside one branch, with A's output reaching B's
@@ -436,10 +472,11 @@ proc links_in {branch} {
     return $links
 }
 
-# Each cluster goes between the two ends of the nearest link of its branch,
-# on a chain that no other cluster has taken where the branch allows. Its
-# flops take the scan enable of the nearest existing scan flop, at most
-# eco_enable_limit new loads on any enable net.
+# Each cluster goes between the two ends of a link of its branch, on the
+# chain that has taken the fewest new flops so far and, among its links, the
+# nearest, so that the chains stay balanced. Its flops take the scan enable of
+# the nearest existing scan flop, at most eco_enable_limit new loads on any
+# enable net.
 set eco_enable_limit 2
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -473,26 +510,26 @@ foreach cluster $clusters {
     }
     lappend segments [list [llength [dict get $branch_links $branch]] $branch $flops]
 }
-set chains_taken {}
+set chains [chain_map]
+set added [dict create]
 foreach segment [lsort -integer -index 0 $segments] {
     lassign $segment -> branch flops
     set links [dict get $branch_links $branch]
     lassign [centroid $flops] cx cy
-    set ranked [lmap link $links { list [distance_to [lindex $link 1] $cx $cy] $link }]
-    set ranked [lsort -integer -index 0 $ranked]
     set choice ""
-    foreach entry $ranked {
-        set chain [chain_of [lindex $entry 1 1]]
-        if {$chain ne "" && $chain ni $chains_taken} {
-            set choice [lindex $entry 1]
-            break
+    foreach link $links {
+        set chain [dict get $chains [[lindex $link 1] getName]]
+        set taken [expr {[dict exists $added $chain] ? [dict get $added $chain] : 0}]
+        set d [distance_to [lindex $link 1] $cx $cy]
+        if {$choice eq "" || $taken < $choice_taken || ($taken == $choice_taken && $d < $choice_distance)} {
+            set choice $link
+            set choice_chain $chain
+            set choice_taken $taken
+            set choice_distance $d
         }
     }
-    if {$choice eq ""} {
-        set choice [lindex $ranked 0 1]
-        set chain [chain_of [lindex $choice 1]]
-    }
-    lappend chains_taken $chain
+    set chain $choice_chain
+    dict incr added $chain [llength $flops]
     dict set branch_links $branch [lsearch -all -inline -not -exact $links $choice]
     lassign $choice from to
 
@@ -529,43 +566,11 @@ foreach segment [lsort -integer -index 0 $segments] {
     puts "eco: [llength $order] new flops of $branch into chain $chain, between [$from getName] and [$to getName]"
 }
 
-# Chain lengths after the ECO, in the stitch report's form, for the shift check.
-# Each chain is walked back from its scan-out port, through the port's buffer
-# and the scan-out gate, to its scan input.
+# Chain lengths after the ECO, in the stitch report's form, for the shift check
+set chains [chain_map]
 set chain_total 0
 for {set index 0} {$index < 16} {incr index} {
-    set net [[$block findBTerm scan_out\[$index\]] getNet]
-    set inst ""
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || [string match SDF* [[$driver getMaster] getName]]} {
-            set inst $driver
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    if {$inst eq ""} {
-        error "eco: no flop ahead of scan_out\[$index\]"
-    }
-    set length 0
-    set source [list inst $inst]
-    while {[lindex $source 0] eq "inst"} {
-        set inst [lindex $source 1]
-        if {[string match SDF* [[$inst getMaster] getName]]} {
-            incr length
-            set source [scan_driver [$inst findITerm SI]]
-        } else {
-            set source [scan_driver [$inst findITerm D]]
-        }
-    }
-    if {[lindex $source 1] ne "scan_in\[$index\]"} {
-        error "eco: chain $index does not lead back to scan_in\[$index\]"
-    }
+    set length [dict get $chains chain_length_$index]
     puts "stitch: chain of $length on scan_in\[$index\]"
     incr chain_total $length
 }

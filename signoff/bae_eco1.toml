@@ -91,3 +91,25 @@ reason = "descriptor read data is held by the core side from the acknowledge unt
 what = "latch"
 names = ["scan_lockup_*", "scan_hop_*"]
 reason = "a lockup latch sits at every change of clock branch or domain in a scan chain, so that shift holds across the tree difference"
+
+# Targets of the ECO on the frozen figures, from the patch's synthesis. It
+# brings 671 cells (539 gates of the cones and 132 registers), and repair,
+# fanout and leaf buffers may add half as many again. The new cones replace
+# those of 39 registers, whose gates of 1.0 that nothing else reads are
+# removed, 150 at most. No cell of 1.0 moves. Nets are rerouted where cells are
+# added and beside them, about 3.7 for each cell of the patch.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
