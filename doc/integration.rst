@@ -13,8 +13,9 @@ the interface specification.
 
 The layout figures below are those of run 13, the layout that a
 clean-checkout ``make signoff`` built from commit 9be22a5 and signed off
-with the release bars (release 1.0). Figures that rest on
-the macros' typical-only Liberty are estimates (see Estimates).
+with the release bars (release 1.0). Release 1.1 changes a few of them, as
+the section Release 1.1 says. Figures that rest on the macros'
+typical-only Liberty are estimates (see Estimates).
 
 Outline and pins
 ----------------
@@ -307,6 +308,37 @@ pessimistic (``make handoff-check`` compares 18 ports of the three
 interfaces at each corner against a 10 ps limit). The reset pins get ordinary setup and hold
 arcs, which are tighter than the block's own bound on them, and scan_mode,
 scan_en and scan_out have no arcs in functional mode.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ring register ERROR_ACCESS at byte address 0x18, which
+records the memory number and word index of the design access that set
+error bit 0 (interface, Recorded design access). Before 1.1 a read of 0x18
+returned zero with the response's error bit set; it now returns the
+register without it. Error events of accesses taken just after rst_core_n
+rises are no longer lost.
+
+For the chip the boundary does not change. The outline, pins, their order
+and shapes and the supply pins are those of 1.0, and the abstract
+``bae.lef`` of 1.1 equals 1.0's byte for byte. Budgets, clocks, resets and
+the power-up sequence are unchanged. The change was made as an ECO on the
+layout of 1.0 (runs/14_eco1.rst): no cell of 1.0 moved, 921 cells were
+added, 121 removed and 1,972 nets rerouted.
+
+What the chip sees change:
+
+* the hand-off views (Liberty, netlists, SPEF, SDC, GDS), which
+  ``make eco1-handoff`` builds from the ECO's layout. The constraints of
+  1.1 bound one more crossing, from the held memory number and index on
+  the clk_core side to ERROR_ACCESS on the clk_ring side, and the echo of
+  the error toggles now starts at the ring side's record of them.
+* the scan chains: 132 flip-flops more, 10,312 in all, in chains of 625
+  to 668, so a pattern shifts 668 cycles instead of 637.
+* the margins: hold at FF is +5.8 ps in both modes (+7.5 ps in 1.0), and
+  clk_core skew at SS is 57.7 ps (51.7 ps).
+* power: the 62 new flip-flops on the ring node's clk_core side run on the
+  ungated clock, so idle standard-cell power is 5.65% of full load (5.28%).
 
 Estimates
 ---------

@@ -976,3 +976,12 @@ layout that a clean checkout of commit 9be22a5 builds passes the whole
 sign-off with the release bars (``SIGNOFF PASS``, 28 checks) and every own
 check, with nothing open (run 13_scan_order). It is release 1.0.
 
+
+Release 1.1 adds the ERROR_ACCESS register (interface, Recorded design
+access), reviewed on its own plan (design review, E1 to E6) and made as a
+functional ECO on the final database of release 1.0, so that 1.0's RTL,
+scripts and outline stay as they are. The patch in ``eco/`` is applied to
+a copy of the sources. Its cones are copied into the database with the new
+flip-flops on leaf buffers of their own and in segments of the existing
+chains, and the ECO's layout passes sign-off with its own configuration and
+a frozen table (run 14_eco1).

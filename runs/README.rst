@@ -241,3 +241,51 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - free tracks on every gcell edge
      - 0 after routing, 0 final (deck: 0)
      - 33,152 (cells 9,042 without fill and taps)
+   * - 14_eco1, ECO with the new flip-flops on existing leaf nets
+     - ECO rounds
+     - -725.0 ps func SS (round's own timing)
+     - -34,645 ps
+     - -80.4 ps
+     - not read
+     - 0
+     - not read
+   * - 14_eco1, own leaf buffers, shift round's slew repair
+     - ECO rounds
+     - -4.8 ps func SS (round's own timing, scan_in[14])
+     - -4.8 ps
+     - +7.7 ps
+     - not read
+     - 0
+     - not read
+   * - 14_eco1, fanout buffers and slew margin, names unescaped
+     - sign-off, stopped after parasitics FAIL and power, ir ERROR
+     - slack check passed, figure not read
+     - 0
+     - slack check passed, figure not read
+     - not read
+     - 0
+     - 33,255 (cells 9,145 without fill and taps)
+   * - 14_eco1, names escaped, copies of the nearest leaf buffer (recorded, own clock check FAIL at 61.3 ps)
+     - sign-off, SIGNOFF PASS; own checks, clk_core skew FAIL
+     - +46.9 ps func SS
+     - 0
+     - +5.8 ps func and shift FF
+     - not read
+     - 0 after routing, 0 final (deck: 0)
+     - 33,255 (cells 9,145 without fill and taps)
+   * - 14_eco1, six other placements of the new leaf buffers (table in the record)
+     - ECO rounds, own clock check at SS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - 14_eco1, leaf buffers one size up, chains balanced, record and release runs
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +48.1 ps func SS
+     - 0
+     - +5.8 ps func and shift FF
+     - not read
+     - 0 after routing, 0 final (deck: 0)
+     - 33,256 (cells 9,146 without fill and taps)

@@ -27,3 +27,31 @@ bae,setup_slack_ns,0.048365
 bae,synth_cells,49737
 bae,timed_endpoints,46966
 bae,wire_length_um,1.06866e+06
+bae_eco1,bench_backdoor_accesses_per_kslot,975
+bae_eco1,bench_backdoor_read_w128_per_kslot,701
+bae_eco1,bench_backdoor_read_w32_per_kslot,974
+bae_eco1,bench_backdoor_read_w8_per_kslot,974
+bae_eco1,bench_backdoor_write_w128_per_kslot,709
+bae_eco1,bench_backdoor_write_w32_per_kslot,975
+bae_eco1,bench_backdoor_write_w8_per_kslot,975
+bae_eco1,bench_cycles,18821
+bae_eco1,bench_design_accesses_per_kcycle,1000
+bae_eco1,bench_full_end_ns,22626
+bae_eco1,bench_full_start_ns,20426
+bae_eco1,bench_idle_end_ns,25261
+bae_eco1,bench_idle_start_ns,23061
+bae_eco1,bench_read_latency_emu_cycles,7
+bae_eco1,cell_area_um2,9145.71
+bae_eco1,core_area_um2,51159
+bae_eco1,die_area_um2,52154.6
+bae_eco1,excepted_endpoints,742
+bae_eco1,exceptions,27
+bae_eco1,hold_slack_ns,0.005797
+bae_eco1,max_delays_ns,0.909
+bae_eco1,multicycles,1
+bae_eco1,period_ns,0.909
+bae_eco1,power_mw,147.617
+bae_eco1,setup_slack_ns,0.048089
+bae_eco1,synth_cells,50205
+bae_eco1,timed_endpoints,47494
+bae_eco1,wire_length_um,1.08686e+06
