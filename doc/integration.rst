@@ -329,7 +329,8 @@ added, 121 removed and 1,972 nets rerouted.
 What the chip sees change:
 
 * the hand-off views (Liberty, netlists, SPEF, SDC, GDS), which
-  ``make eco1-handoff`` builds from the ECO's layout. The constraints of
+  ``make eco1-handoff`` builds from the ECO's layout. The models of 1.1
+  agree with flat timing within 6.2, 4.6 and 3.3 ps at SS, TT and FF. The constraints of
   1.1 bound one more crossing, from the held memory number and index on
   the clk_core side to ERROR_ACCESS on the clk_ring side, and the echo of
   the error toggles now starts at the ring side's record of them.

@@ -149,6 +149,13 @@ Sign-off of ``signoff/bae_eco1.toml`` on this layout, with ``--record``:
    figures: ... cell_area_um2=9145.7 wire_length_um=1.0869e+06 power_mw=147.62 setup_slack_ns=0.048089 hold_slack_ns=0.005797 ...
    SIGNOFF PASS bae_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The run with the release bars on the same layout:
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS bae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The frozen figures, against the ECO's goals: 921 cells added (at most
 1,000), 121 removed (150), 0 moved (0), 0 resized, 1,972 nets rerouted
 (2,500).
@@ -240,11 +247,42 @@ Other figures, before and after:
      - 5.28% of full load
      - 5.65%
 
+The hand-off views of the ECO's layout were built and read back as
+``make eco1-handoff`` does it, the part for 1.0 taken from release 1.0's
+views of the same database. Every read-back check passed, the timing models
+came within 6.2, 4.6 and 3.3 ps of flat timing on the 18 ports at SS, TT
+and FF, and the abstract equals 1.0's:
+
+.. code-block:: text
+
+   CHECK model_port_error_SS_ps 6.2 10 PASS
+   CHECK model_port_error_TT_ps 4.6 10 PASS
+   CHECK model_port_error_FF_ps 3.3 10 PASS
+   $ cmp release-1.0/bae.lef build/bae_eco1/handoff/bae.lef   (no difference)
+
+The list of changed registers was seen to fail the proof once: with
+``u_ring.response_header_q[16]*`` left out of it, ``make eco1 eco1-equiv``
+ends in a difference at the response header's error bit.
+
+.. code-block:: text
+
+   eco_cones: 38 inputs rewired on 38 registers, 132 new registers, 535 new gates
+   equiv: layout: NOT-EQUIVALENT (exit 1) in 70 s
+   equiv: layout: the designs differ at ring_out_data[16] in frame 367; suspect cell _069552_ (AND3x1_ASAP7_75t_R)
+
+The committed frozen table was seen to fail ``make eco1-frozen`` with one
+name too many.
+
 Not run or not checked
 ----------------------
 
 The ECO's layout stage is not part of CI, which runs the ECO's function
 checks only (``make eco1-function``); ``make signoff`` runs the rest. The
+ECO's layout was built by ``make eco1`` at commit 6c9fb51 on a copy of run
+13's build, and the whole ``make signoff`` chain of both configurations
+from an empty build folder was not run. ``make eco1-handoff`` was run in
+its parts, not as one target, and ``make handoff-selftest`` was not run on
+the views of 1.1. The
 bench checks ERROR_ACCESS against the interface's windows, so where a read
 may find either of two accesses it accepts both, and the merge rule is
 checked only in the directed three-access case. Sign-off's rtl check leaves
