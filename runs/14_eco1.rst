@@ -247,9 +247,8 @@ Other figures, before and after:
      - 5.28% of full load
      - 5.65%
 
-The hand-off views of the ECO's layout were built and read back as
-``make eco1-handoff`` does it, the part for 1.0 taken from release 1.0's
-views of the same database. Every read-back check passed, the timing models
+``make eco1-handoff`` built 1.0's views and the ECO's, read back the
+ECO's and compared the abstracts. Every read-back check passed, the timing models
 came within 6.2, 4.6 and 3.3 ps of flat timing on the 18 ports at SS, TT
 and FF, and the abstract equals 1.0's:
 
@@ -258,7 +257,8 @@ and FF, and the abstract equals 1.0's:
    CHECK model_port_error_SS_ps 6.2 10 PASS
    CHECK model_port_error_TT_ps 4.6 10 PASS
    CHECK model_port_error_FF_ps 3.3 10 PASS
-   $ cmp release-1.0/bae.lef build/bae_eco1/handoff/bae.lef   (no difference)
+   cmp build/bae/handoff/bae.lef build/bae_eco1/handoff/bae.lef
+   eco1-handoff: the abstract of release 1.1 equals that of release 1.0
 
 The list of changed registers was seen to fail the proof once: with
 ``u_ring.response_header_q[16]*`` left out of it, ``make eco1 eco1-equiv``
@@ -280,9 +280,8 @@ The ECO's layout stage is not part of CI, which runs the ECO's function
 checks only (``make eco1-function``); ``make signoff`` runs the rest. The
 ECO's layout was built by ``make eco1`` at commit 6c9fb51 on a copy of run
 13's build, and the whole ``make signoff`` chain of both configurations
-from an empty build folder was not run. ``make eco1-handoff`` was run in
-its parts, not as one target, and ``make handoff-selftest`` was not run on
-the views of 1.1. The
+from an empty build folder was not run, and ``make handoff-selftest`` was
+not run on the views of 1.1. The
 bench checks ERROR_ACCESS against the interface's windows, so where a read
 may find either of two accesses it accepts both, and the merge rule is
 checked only in the directed three-access case. Sign-off's rtl check leaves
