@@ -158,12 +158,13 @@ $(ECO)-power-sources: $(ECO_BUILD)/$(ECO_FINAL).odb
 	@cmp -s $(ECO_BUILD)/power_sources.toml signoff/bae.power.toml || \
 		{ echo "signoff/bae.power.toml differs from the ECO's layout"; exit 1; }
 
-# Hand-off views of release 1.1, read back as 1.0's are. The abstract must be
-# 1.0's, since the ECO keeps the outline, pins and pin order.
+# Hand-off views of release 1.1, read back and seen failing when damaged, as
+# 1.0's are. The abstract must be 1.0's, since the ECO keeps the outline, pins
+# and pin order.
 ECO_HANDOFF := $(ECO_CHECKS) HANDOFF_STAGE=$(ECO_FINAL) HANDOFF_SDC_DIR=$(ECO_SOURCE)/constraints
 $(ECO)-handoff: $(ECO)
 	$(MAKE) handoff
-	$(MAKE) handoff handoff-check $(ECO_HANDOFF) RTL_FILES="$(call eco_design_files,files)" \
+	$(MAKE) handoff handoff-check handoff-selftest $(ECO_HANDOFF) RTL_FILES="$(call eco_design_files,files)" \
 		BENCH_FILES="$(call eco_design_files,bench)"
 	cmp $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef
 	@echo "$(ECO)-handoff: the abstract of release 1.1 equals that of release 1.0"
