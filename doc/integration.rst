@@ -324,7 +324,9 @@ and shapes and the supply pins are those of 1.0, and the abstract
 ``bae.lef`` of 1.1 equals 1.0's byte for byte. Budgets, clocks, resets and
 the power-up sequence are unchanged. The change was made as an ECO on the
 layout of 1.0 (runs/14_eco1.rst): no cell of 1.0 moved, 921 cells were
-added, 121 removed and 1,972 nets rerouted.
+added, 121 removed and 1,972 nets rerouted. ``make signoff`` from a clean
+checkout of 3dfa83f rebuilt both layouts, byte for byte in DEF and
+netlist, and signed off both with the release bars.
 
 What the chip sees change:
 

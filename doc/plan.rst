@@ -984,4 +984,6 @@ scripts and outline stay as they are. The patch in ``eco/`` is applied to
 a copy of the sources. Its cones are copied into the database with the new
 flip-flops on leaf buffers of their own and in segments of the existing
 chains, and the ECO's layout passes sign-off with its own configuration and
-a frozen table (run 14_eco1).
+a frozen table (run 14_eco1). ``make signoff`` from a clean checkout of
+commit 3dfa83f builds both layouts and signs off both with the release
+bars, with every own check passing (run 14_eco1, Clean checkout).

@@ -273,15 +273,60 @@ ends in a difference at the response header's error bit.
 The committed frozen table was seen to fail ``make eco1-frozen`` with one
 name too many.
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` ran on a clean clone of 3dfa83f with an empty
+build folder, and ``make eco1-handoff`` after it on the same folder. The
+chain rebuilt 1.0 from synthesis, signed it off with the release bars, ran
+1.0's own checks and self-tests, applied the patch, built the ECO, signed
+it off with the release bars and ran the ECO's own checks and equivalence.
+``make signoff`` ended with exit status 0 after 97 minutes and ``make
+eco1-handoff`` with exit status 0 after another 43. The summary lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS bae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS bae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 427 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   equiv: layout: EQUIVALENT (exit 0) in 17 s
+   equiv: layout: compare points 3413 of 3413, open 0, broken 0, one-sided 0
+   eco1-handoff: the abstract of release 1.1 equals that of release 1.0
+
+The final DEF and netlist of both layouts are byte for byte those of the
+builds above (1.0's from run 13, the ECO's from 6c9fb51 on a copy of run
+13's build); the merged GDS files differ only in their byte sums, and the
+sign-off figures are equal: setup in functional mode +48.4 and +48.1 ps at
+SS, hold +7.5 and +5.8 ps at FF, static drop 1.66% and 1.63%, power 148.3
+and 147.6 mW for 1.0 and 1.1. Every own check of both layouts gave the
+figures of the table above, and each of 1.0's seven self-tests failed on
+its bad input, as it must. ``make eco1-handoff`` saw each read-back of
+1.1's views fail on its damaged view:
+
+.. code-block:: text
+
+   CHECK model_port_error_SS_ps 6.2 10 PASS
+   CHECK model_port_error_TT_ps 4.6 10 PASS
+   CHECK model_port_error_FF_ps 3.3 10 PASS
+   selftest: abstract failed on its faulty input, as it must
+   selftest: timing model failed on its faulty input, as it must
+   selftest: parasitics failed on its faulty input, as it must
+   selftest: constraints failed on its faulty input, as it must
+   selftest: model comparison failed on its faulty input, as it must
+
+The two configurations were signed off one after the other. In this run
+the memory in use on the machine rose to 20.5 GB during 1.0's sign-off and
+22.3 GB during the ECO's, of 47 GB (free, sampled every 30 s), which leaves
+too little for a second one beside it.
+
 Not run or not checked
 ----------------------
 
 The ECO's layout stage is not part of CI, which runs the ECO's function
 checks only (``make eco1-function``); ``make signoff`` runs the rest. The
-ECO's layout was built by ``make eco1`` at commit 6c9fb51 on a copy of run
-13's build, and the whole ``make signoff`` chain of both configurations
-from an empty build folder was not run, and ``make handoff-selftest`` was
-not run on the views of 1.1. The
 bench checks ERROR_ACCESS against the interface's windows, so where a read
 may find either of two accesses it accepts both, and the merge rule is
 checked only in the directed three-access case. Sign-off's rtl check leaves

@@ -289,3 +289,11 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - not read
      - 0 after routing, 0 final (deck: 0)
      - 33,256 (cells 9,146 without fill and taps)
+   * - 14_eco1, ``make signoff`` from a clean checkout of 3dfa83f, both configurations with the release bars
+     - sign-off, SIGNOFF PASS for bae and bae_eco1; every own check and self-test passes
+     - +48.4 ps (1.0) and +48.1 ps (1.1) func SS
+     - 0
+     - +7.5 ps (1.0) and +5.8 ps (1.1) func and shift FF
+     - not read
+     - 0 after routing, 0 final (deck: 0), both layouts
+     - 33,256 for 1.1 (cells 9,146 without fill and taps)
