@@ -2,7 +2,6 @@
 # layout sessions are laypnr and the small clock case is synthesized with gatesyn.
 
 CHECKS ?= build/checks
-FUNC_SDC ?= constraints/func.sdc
 CHECK_THREADS := 2
 CHECK_PLATFORM := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 
@@ -27,6 +26,8 @@ CHECK_PNR := PLATFORM_DIR=$(CHECK_PLATFORM) RESULTS=$(abspath $(BUILD)) REPORTS=
 	laypnr -threads $(CHECK_THREADS) -no_splash -exit
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v
+# Bench plusargs of the workload runs, such as a speed grade's period
+CHECK_BENCH_ARGS ?=
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LOG_CHECK := python3 scripts/check_log.py
 
@@ -107,12 +108,12 @@ check-power: $(POWER)/workload.vcd
 $(POWER)/workload.vcd: $(CELL_MODELS) $(POWER_NETLIST) $(RTL_FILES) $(BENCH_FILES) tests/checks/power_dump.sv
 	@mkdir -p $(POWER)
 	@test -n "$(POWER_NETLIST)" || { echo "CHECK idle_power_ratio_pct none 15 FAIL"; echo "note: no netlist"; exit 1; }
-	$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) --top bae_tb +test=workload \
+	$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) --top bae_tb +test=workload $(CHECK_BENCH_ARGS) \
 		> $(POWER)/rtl_workload.log 2>&1 || true
 	python3 scripts/power_windows.py dump $(POWER)/rtl_workload.log > $(POWER)/dump_arguments
 	rm -f $@
 	$(GATE_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) tests/checks/power_dump.sv \
-		--top bae_tb --top power_dump +test=workload $$(cat $(POWER)/dump_arguments) +dump_file=$@ \
+		--top bae_tb --top power_dump +test=workload $(CHECK_BENCH_ARGS) $$(cat $(POWER)/dump_arguments) +dump_file=$@ \
 		> $(POWER)/gate_workload.log 2>&1 || true
 	@test -s $@ || { echo "CHECK idle_power_ratio_pct none 15 FAIL"; tail -5 $(POWER)/gate_workload.log; exit 1; }
 
@@ -132,11 +133,11 @@ BACKDOOR_CHECKS := $(foreach scope,run full_load,$(foreach name,slots slots_offe
 
 # Backdoor check: RTL files, folder
 backdoor_check = mkdir -p $(2); \
-	$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) $(1) $(BENCH_FILES) --top bae_tb +test=workload \
+	$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) $(1) $(BENCH_FILES) --top bae_tb +test=workload $(CHECK_BENCH_ARGS) \
 		> $(2)/workload.log 2>&1; \
 	grep -E '^FIGURE full_(start|end)_ns [0-9]+$$' $(2)/workload.log > $(2)/window; \
 	$(SIM) tb/models/asap7_cells.v $(MACRO_MODELS) $(1) $(BENCH_FILES) tests/checks/backdoor_monitor.sv \
-		--top bae_tb --top backdoor_monitor +test=workload $$(sed 's/^FIGURE \([a-z_]*\) /+\1=/' $(2)/window) \
+		--top bae_tb --top backdoor_monitor +test=workload $(CHECK_BENCH_ARGS) $$(sed 's/^FIGURE \([a-z_]*\) /+\1=/' $(2)/window) \
 		> $(2)/monitor.log 2>&1; \
 	status=$$?; \
 	if test "$$(wc -l < $(2)/window)" = 2 && grep -E '^FIGURE full_(start|end)_ns ' $(2)/monitor.log | cmp -s - $(2)/window; then \
