@@ -9,6 +9,7 @@ STAMPS := $(BUILD)/stamps
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC ?= constraints/func.sdc
+FUNC_SDC ?= constraints/func.sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
@@ -73,7 +74,7 @@ $(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb scripts/gds_merge.py
 # round after it buffers the test inputs, meets hold in shift mode and repairs
 # slew on the routed wires.
 $(STAMPS)/eco_clock.sha: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(STAMPS)/finish.sha constraints/func.sdc flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl flow/eco_clock.tcl,)
+	$(call stamp,$(STAMPS)/finish.sha $(FUNC_SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl flow/eco_clock.tcl,)
 
 ECO_EDITS ?= flow/eco_shift.tcl
 ECO_SDC ?= constraints/shift.sdc
@@ -184,6 +185,77 @@ $(ECO)-signoff: $(ECO) $(ECO)-power-sources $(ECO)-frozen
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) $(ECO)-checks || status=1; $(MAKE) $(ECO)-equiv || status=1; exit $$status
 
+# Speed grade of release 1.2: the sources of release 1.1 at clk_core 1,200 MHz
+# and clk_emu 600 MHz, laid out from synthesis by the same stage scripts into
+# a folder of its own. Only the constraints are retimed (scripts/grade_source.py).
+GRADE := 1200
+GRADE_CLOCKS := --core-ps 833 --emu-ps 1666
+GRADE_BUILD := build/$(DESIGN)_$(GRADE)
+GRADE_SOURCE := $(GRADE_BUILD)/src
+GRADE_STAMPS := $(GRADE_BUILD)/stamps
+GRADE_FUNC_SDC := $(GRADE_SOURCE)/constraints/func.sdc
+GRADE_SHIFT_SDC := $(GRADE_SOURCE)/constraints/shift.sdc
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+GRADE_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)
+GRADE_STAGE ?= gds
+grade_design_files = $(shell python3 -c 'import json; design = json.load(open("$(GRADE_SOURCE)/design.json")); \
+	print(" ".join(design["$(1)"] if "$(1)" == "files" else design["bench"]["files"]))')
+GRADE_FLOW = BUILD=$(GRADE_BUILD) SDC=$(GRADE_FUNC_SDC) FUNC_SDC=$(GRADE_FUNC_SDC) ECO_SDC=$(GRADE_SHIFT_SDC) \
+	SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) RTL_FILES="$(call grade_design_files,files)" \
+	BENCH_FILES="$(call grade_design_files,bench)" CHECK_BENCH_ARGS=+period_ns=0.833
+
+ifneq ($(abspath $(BUILD)),$(abspath $(GRADE_BUILD)))
+$(GRADE_STAMPS)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCH) scripts/eco_source.py scripts/grade_source.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*.sdc)),$(GRADE_CLOCKS))
+
+$(GRADE_SOURCE)/design.json: $(GRADE_STAMPS)/source.sha
+	python3 scripts/eco_source.py $(ECO_PATCH) $(GRADE_SOURCE)
+	python3 scripts/grade_source.py $(GRADE_SOURCE) $(GRADE_CLOCKS)
+endif
+
+.PHONY: grade grade-source grade-function grade-early grade-checks grade-power-sources grade-equiv grade-paths \
+	grade-handoff grade-signoff
+grade-source: $(GRADE_SOURCE)/design.json
+
+# The grade's layout to GDS, or to GRADE_STAGE (place, cts, route, ...)
+grade: $(GRADE_SOURCE)/design.json
+	$(MAKE) $(GRADE_STAGE) $(GRADE_FLOW)
+
+# Function checks at the grade's clocks: the bench runs at 833 ps
+grade-function: $(GRADE_SOURCE)/design.json
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_$(GRADE)_function
+
+grade-early: $(GRADE_SOURCE)/design.json
+	$(MAKE) early $(GRADE_FLOW)
+
+# Own checks on the grade's layout, with sign-off's parasitics of it
+grade-checks: $(GRADE_SOURCE)/design.json
+	$(MAKE) checks $(GRADE_FLOW) CHECKS=build/checks_$(GRADE) SIGNOFF_PARASITICS=$(GRADE_SIGNOFF)/parasitics
+	$(MAKE) check-floorplan $(GRADE_FLOW)
+	$(call check_floorplan,$(GRADE_BUILD)/7_eco.odb,$(GRADE))
+
+grade-power-sources: $(GRADE_SOURCE)/design.json
+	$(MAKE) power-sources $(GRADE_FLOW)
+
+grade-equiv: $(GRADE_SOURCE)/design.json
+	$(MAKE) equiv $(GRADE_FLOW) EQUIV_NETLIST=$(GRADE_BUILD)/7_eco.v EQUIV_DIR=$$(readlink -f build)/equiv_$(GRADE)
+
+grade-paths: $(GRADE_SOURCE)/design.json
+	$(MAKE) function-paths $(GRADE_FLOW) PATHS_PARASITICS=$(GRADE_SIGNOFF)/parasitics PATHS_SDC=$(GRADE_FUNC_SDC)
+
+# Hand-off views of the grade, read back and seen failing when damaged. The
+# abstract must be 1.0's, since the grade keeps the outline, pins and pin order.
+grade-handoff: grade
+	$(MAKE) handoff
+	$(MAKE) handoff handoff-check handoff-selftest $(GRADE_FLOW) CHECKS=build/checks_$(GRADE) \
+		SIGNOFF_PARASITICS=$(GRADE_SIGNOFF)/parasitics HANDOFF_SDC_DIR=$(GRADE_SOURCE)/constraints
+	cmp $(BUILD)/handoff/$(DESIGN).lef $(GRADE_BUILD)/handoff/$(DESIGN).lef
+	@echo "grade-handoff: the abstract of the grade equals that of release 1.0"
+
+grade-signoff: grade grade-power-sources
+	status=0; signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
+	$(MAKE) grade-checks || status=1; $(MAKE) grade-equiv || status=1; exit $$status
+
 # Checks
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	$(call check_floorplan,$(BUILD)/2_floorplan.odb,floorplan)
@@ -230,6 +302,7 @@ test: function route gate gate-selftest check-floorplan early checks-ci equiv $(
 PATHS_DEF ?= $(BUILD)/7_eco.def
 PATHS_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 PATHS_SDC ?= constraints/func.sdc
+FUNC_SDC ?= constraints/func.sdc
 function-paths:
 	@mkdir -p $(REPORTS)
 	@status=0; for corner in SS TT FF; do \
@@ -260,7 +333,7 @@ SIGNOFF_MODE ?= --release
 signoff: gds power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) checks-selftest || status=1; \
-	$(MAKE) $(ECO)-signoff || status=1; exit $$status
+	$(MAKE) $(ECO)-signoff || status=1; $(MAKE) grade-signoff || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
