@@ -252,7 +252,7 @@ grade-handoff: grade
 	cmp $(BUILD)/handoff/$(DESIGN).lef $(GRADE_BUILD)/handoff/$(DESIGN).lef
 	@echo "grade-handoff: the abstract of the grade equals that of release 1.0"
 
-grade-signoff: grade grade-power-sources
+grade-signoff: $(ECO) grade grade-power-sources
 	status=0; signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) grade-checks || status=1; $(MAKE) grade-equiv || status=1; exit $$status
 
@@ -295,7 +295,7 @@ gate-selftest:
 		else echo "gate-selftest: the gate failed as it must"; fi
 
 # The landing check
-test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function
+test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function grade-function
 
 # Worst setup path of the function beside the worst of all, at each corner, on
 # sign-off's parasitics of the layout (PATHS_DEF) in OpenROAD
@@ -325,8 +325,8 @@ power-sources: $(BUILD)/7_eco.odb
 		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
 
 # Sign-off from a clean build: every stage to GDS, the command and the own checks,
-# for release 1.0 and then for the ECO of release 1.1. The two run one after the
-# other, since a sign-off run alone takes most of the machine's memory. The
+# for release 1.0, the ECO of release 1.1 and the speed grade of release 1.2.
+# They run one after the other, since one sign-off run takes up to 23 GB. The
 # release bars compare the figures with runs/signoff.csv, which a run of its own
 # renews: make signoff SIGNOFF_MODE=--record.
 SIGNOFF_MODE ?= --release
