@@ -274,24 +274,40 @@ Hand-off views
 ``make gds`` builds the final database and its GDS into ``build/bae``,
 through fill, the clock and shift ECO rounds and the GDS merge. ``make
 handoff`` then writes the views below into ``build/bae/handoff``, with a
-manifest, and ``make handoff-check`` reads each of them back.
+manifest. It reads the final database and never remakes the layout. ``make
+handoff-check`` reads each view back as the chip will use it, and ``make
+handoff-selftest`` damages each view in turn and sees its read-back fail.
+``make eco1-handoff`` and ``make grade-handoff`` do the same for release 1.1
+and for the speed grade, into ``build/bae_eco1/handoff`` and
+``build/bae_1200/handoff``, and check that the abstract equals 1.0's.
 
-==================  ============================================================
-file                contents
-==================  ============================================================
-bae.gds             the merged layout
-bae.lef             outline, signal pins, VDD and VSS on the M8 and M9 straps,
-                    obstructions on M1 to M7
-bae_SS.lib, _TT,    functional mode at each corner, each from that corner's
-_FF                 SPEF in a session of its own
-bae.v, bae.pg.v     the final netlist, without and with supply connections
-bae_SS.spef, _TT,   the corners' extraction, equal to sign-off's
-_FF
-bae_func_*.sdc,     each mode at each corner, standing alone, with the port
-bae_shift_*.sdc     budgets resolved against that corner's clock arrival
-hold_buffers.log    the hold-buffer check on the same layout
-power_ratio.log     the idle-to-full power check on the same layout
-==================  ============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - contents
+     - read back by
+   * - ``bae.gds``
+     - the merged layout
+     - none, since sign-off's DRC and LVS judged this GDS
+   * - ``bae.lef``
+     - the abstract, with the outline, the signal pins on their edges, VDD and VSS on the M8 and M9 straps, and obstructions on M1 to M7
+     - a wrapper that instantiates the block, with each Liberty model
+   * - ``bae_SS.lib``, ``bae_TT.lib``, ``bae_FF.lib``
+     - functional mode at each corner, each from that corner's SPEF in a session of its own
+     - the wrapper, for every port's arcs, and a comparison with flat timing on 18 ports
+   * - ``bae.v``, ``bae.pg.v``
+     - the final netlist, without and with supply connections
+     - the timer, with the SPEF and the SDC
+   * - ``bae_SS.spef``, ``bae_TT.spef``, ``bae_FF.spef``
+     - the corners' extraction, equal to sign-off's
+     - the timer on the netlist, which must find every loaded net annotated
+   * - ``bae_func_*.sdc``, ``bae_shift_*.sdc``
+     - each mode at each corner, standing alone, with the port budgets resolved against that corner's clock arrival
+     - the timer on the netlist, which must match every object
+   * - ``hold_buffers.log``, ``power_ratio.log``
+     - the hold-buffer and idle-power checks on the same layout
+     - none, copied from check-hold and check-power
 
 The SDC in the repository sources the sign-off command's procedures to find
 the mean clock arrival, so the chip should read the hand-off SDC, in which
@@ -305,9 +321,14 @@ delays by 5% as it derates its own. With that derate, outputs agree with
 flat timing of the routed block within 1.1 ps in run 13, and inputs within
 6.2 ps at SS, 4.6 ps at TT and 3.4 ps at FF, the model being the more
 pessimistic (``make handoff-check`` compares 18 ports of the three
-interfaces at each corner against a 10 ps limit). The reset pins get ordinary setup and hold
-arcs, which are tighter than the block's own bound on them, and scan_mode,
-scan_en and scan_out have no arcs in functional mode.
+interfaces at each corner against a 10 ps limit). The reset pins get
+ordinary setup and hold arcs, which are tighter than the block's own bound
+on them, and scan_mode, scan_en and scan_out have no arcs in functional
+mode.
+
+The views of release 1.0 were built and read back on a copy of the build
+of run 13, with sign-off's parasitics and the own checks' logs. Every
+read-back passed at SS, TT and FF, and each one failed on its damaged view.
 
 Release 1.1
 -----------
@@ -330,12 +351,15 @@ netlist, and signed off both with the release bars.
 
 What the chip sees change:
 
-* the hand-off views (Liberty, netlists, SPEF, SDC, GDS), which
-  ``make eco1-handoff`` builds from the ECO's layout. The models of 1.1
-  agree with flat timing within 6.2, 4.6 and 3.3 ps at SS, TT and FF. The constraints of
-  1.1 bound one more crossing, from the held memory number and index on
-  the clk_core side to ERROR_ACCESS on the clk_ring side, and the echo of
-  the error toggles now starts at the ring side's record of them.
+* the hand-off views (Liberty, netlists, SPEF, SDC, GDS), which come from
+  the ECO's layout. Every read-back of ``make eco1-handoff`` passed, and
+  the models of 1.1 agree with flat timing within 6.2, 4.6 and 3.3 ps at
+  SS, TT and FF. The target gave the same figures on the build of the clean
+  checkout of 3dfa83f, and there each read-back also failed on its damaged
+  view. The constraints of 1.1 bound one more crossing, from
+  the held memory number and index on the clk_core side to ERROR_ACCESS on
+  the clk_ring side, and the echo of the error toggles now starts at the
+  ring side's record of them.
 * the scan chains: 132 flip-flops more, 10,312 in all, in chains of 625
   to 668, so a pattern shifts 668 cycles instead of 637.
 * the margins: hold at FF is +5.8 ps in both modes (+7.5 ps in 1.0), and

@@ -875,7 +875,7 @@ ring port         4 ns input and output delay on clk_ring
 scan ports        40% of the period each way
 Vt                SLVT at most 32% of cells, flip-flops and clock buffers LVT
 idle power        standard-cell power in idle at most 15% of full load
-cells             no size to reach, the count follows the RTL at SLICES = 4 (see Status), ceiling 160,000
+cells             no size to reach, the count follows the RTL at SLICES = 4 (see Status), ceiling 100,000
 design side       one access per clk_emu cycle, read latency at most 8 clk_emu cycles
 ================  ==========================================================================
 
@@ -899,24 +899,59 @@ create only clk_scan (10 ns) on all four clock ports. Both are in ps and fF
 and arranged by clock and by interface (``constraints/func.sdc`` and
 ``constraints/shift.sdc``).
 
-The project's own checks measure what the sign-off command does not. Each
-prints its figure against its limit, and ``make checks-selftest`` shows each
-one failing on a faulty input.
+The sign-off command does not measure every target of the specification,
+so short scripts of our own cover the rest. ``make checks`` runs them on the
+latest saved stage of the flow. Each prints one line per figure, in the form
+``CHECK name value limit PASS|FAIL``, and fails when a figure misses its
+limit or when the check cannot run. ``make checks-selftest`` shows each of
+them failing on a faulty input kept in tests/checks/, and ``make
+gate-selftest`` does the same for the routing gate.
 
-=====================  ==============================
-target                 measures
-=====================  ==============================
-``check-clock``        skew and insertion delay per domain at SS, TT and FF, macro clock pins counted
-``check-hold``         hold buffer area against standard-cell area, by share
-``check-power``        idle to full-load standard-cell power, on the windows that the workload run prints
-``check-vt``           SLVT cells as a share of all cells
-``check-scan``         a shift simulation through every chain of the latest netlist
-``check-reset``        four-state simulation of the RTL in which no control output is unknown after reset
-``check-floorplan``    utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers
-=====================  ==============================
+.. list-table::
+   :header-rows: 1
 
-On the routed layout, a gate fails on any router marker, negative slack or
-unrouted net that the list of open sign-off items does not name.
+   * - target
+     - measures
+     - limit
+   * - ``check-reset``
+     - unknown control outputs after the resets, in a four-state RTL simulation with the resets together, each at its minimum and in four release orders
+     - 0 samples
+   * - ``check-scan``
+     - length and content of each of the 16 chains, shifted through the latest netlist
+     - stitched length, 0 errors
+   * - ``check-vt``
+     - SLVT share of cells, and registers, clock gates and clock-path cells on LVT
+     - 32%
+   * - ``check-hold``
+     - area of the hold repair's buffers against the standard-cell area
+     - under 7%
+   * - ``check-clock``
+     - insertion delay and skew of each domain at SS, TT and FF, macro clock pins counted
+     - 380 ps (clk_core, clk_emu), 60 ps
+   * - ``check-power``
+     - idle to full-load standard-cell power at TT, on the windows that the workload run prints
+     - 15%
+   * - ``check-backdoor``
+     - backdoor slots, accesses and yields at the scheduler in the RTL workload run, over the run and the full-load window
+     - at most one access per slot, and a waiting access held back only by a bank conflict
+   * - ``check-floorplan``
+     - the frozen outline with its aspect and the utilization in it, keep-outs, macro places and orientation, pin sides, routing layers, chains and their balance
+     - the die of RTL freeze, longest chain at most 10% over the mean
+   * - ``handoff-check``
+     - each hand-off view read back, abstract and models on a wrapper, SPEF annotation and SDC names on the netlist, model against flat port timing
+     - no missing pin, arc or annotation, no unmatched name, 10 ps
+   * - ``gate``
+     - router markers, setup and hold slack and unrouted nets of the routed layout, less what ``signoff/pending`` lists
+     - 0
+
+The clock check takes out the OCV derates, because its limits hold for the
+tree itself. The scan shift runs without delays, so it proves the chains'
+connections and clocking but not their hold timing, which sign-off's shift
+mode times. The backdoor check reads the scheduler from a monitor beside the
+bench, because the bench itself does not look inside the tile. Its yields
+include waits on the backdoor's own write-back of another row in the bank,
+which the log counts apart from the yields to the design side. The command
+lines of these checks are in tools/checks.mk.
 
 The workload run of the testbench prints the design-side throughput
 (accepted requests per 1,000 clk_emu cycles with a request offered every
@@ -955,10 +990,11 @@ take 7,749.9 um2, which gave the frozen core of 267.624 x 191.16 um at
 with no router marker (run 06_macro_gap_channels).
 
 The first full pass reached GDS and a whole sign-off in both modes (run
-08_eco_signoff), and RTL freeze is declared on that RTL. The frozen outline
-is a die of 269.784 x 193.32 um (52,154.6 um2) and a core of 267.624 x
-191.16 um (51,159.0 um2), with 49,737 cells after synthesis. An RTL change
-from here needs a reason from a report, a review finding or a failing test.
+08_eco_signoff), and RTL freeze is declared on that RTL at commit b5e50cf.
+The frozen outline is a die of 269.784 x 193.32 um (52,154.6 um2) and a
+core of 267.624 x 191.16 um (51,159.0 um2), with 49,737 cells after
+synthesis. An RTL change from here needs a reason from a report, a review
+finding or a failing test.
 
 The layout built from commit 33c14fa, with the denser top mesh, the balanced
 trees and both ECO rounds, passes the whole sign-off in both modes
@@ -976,7 +1012,6 @@ layout that a clean checkout of commit 9be22a5 builds passes the whole
 sign-off with the release bars (``SIGNOFF PASS``, 28 checks) and every own
 check, with nothing open (run 13_scan_order). It is release 1.0.
 
-
 Release 1.1 adds the ERROR_ACCESS register (interface, Recorded design
 access), reviewed on its own plan (design review, E1 to E6) and made as a
 functional ECO on the final database of release 1.0, so that 1.0's RTL,
@@ -987,3 +1022,24 @@ chains, and the ECO's layout passes sign-off with its own configuration and
 a frozen table (run 14_eco1). ``make signoff`` from a clean checkout of
 commit 3dfa83f builds both layouts and signs off both with the release
 bars, with every own check passing (run 14_eco1, Clean checkout).
+
+On both releases sign-off's function checks pass with the twelve bench
+runs, 99.4% of lines and 98.2% of branches covered, 30 of 30 mutants found
+(18 of 20 in control logic) and gate-level simulation of both netlists from
+four starts. The RTL check passes with a note on both. Its 31 compare
+points of ``u_address.backdoor_s3_position_q``, the backdoor's i x W
+product, rest on 64 random runs of 20,000 cycles rather than on a proof.
+The equivalence proof of the layout netlist against the RTL (``make equiv``
+for 1.0, ``make eco1-equiv`` for 1.1) covers them, since it proves that the
+netlist's outputs and macro inputs follow the RTL's for every input
+sequence.
+
+In both releases the worst functional setup path at every corner is a test
+path, from the scan input scan_in[14] into a scan data pin of the host
+response FIFO, which the constraints bound like a crossing (see Scan). The
+function's own worst path is found with scan_en low and the scan inputs and
+scan data pins left out (``make function-paths`` and ``make
+eco1-function-paths``, which time it beside the worst of all at each corner
+on sign-off's parasitics). It is the backdoor's i x W product in the address
+unit at SS, a bank read into the row engine's window at TT and a descriptor
+read at FF. The slacks of both paths at each corner are in run 14_eco1.
