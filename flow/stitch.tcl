@@ -238,6 +238,33 @@ set chains [lmap chain $chains {
     set chain
 }]
 
+# Nor does one feed a lockup latch. Where a branch's run ends on a first
+# stage, the last other flop of the run moves to its end.
+set chains [lmap chain $chains {
+    set start 0
+    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+        set branch [lindex $chain $index 1]
+        if {[lindex $chain $index+1 1] eq $branch} {
+            continue
+        }
+        if {[first_stage [lindex $chain $index 0]]} {
+            set other $index
+            while {$other >= $start && [first_stage [lindex $chain $other 0]]} {
+                incr other -1
+            }
+            if {$other < $start} {
+                puts "stitch: a run of first stages only, at [[lindex $chain $index 0] getName]"
+            } else {
+                set moved [lindex $chain $other]
+                set chain [linsert [lreplace $chain $other $other] $index $moved]
+                puts "stitch: [[lindex $moved 0] getName] moved behind [[lindex $chain $index-1 0] getName]"
+            }
+        }
+        set start [expr {$index + 1}]
+    }
+    set chain
+}]
+
 # Wiring
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
