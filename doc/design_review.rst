@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started,
 and a second review settled four cases in the reset and phase logic (S1 to
 S4). S5 was found later by the testbench. The ERROR_ACCESS register of
 release 1.1, which adds a crossing, was reviewed on its own plan before its
-patch was written (E1 to E6). Each row gives the failing case
+patch was written (E1 to E6). Before the 1,200 MHz speed grade of release
+1.2 was built, the budgets of the plan were recomputed at 833 and 1,666 ps
+on the routed layout of release 1.1 (G1 to G3). Each row gives the failing case
 that was shown, its severity, what changed, and the run or check that
 covers it.
 
@@ -283,3 +285,38 @@ in every testbench run.
      - ERROR_ACCESS stores only the memory number and index, and its bit 31
        is read from ERROR bit 0, which keeps its set-wins priority.
      - every read of ERROR and ERROR_ACCESS in every run
+   * - G1
+     - The functional bound of one clk_core period on scan_in[13] to
+       scan_in[15] also spends the clock latency of the input delay's
+       reference register (320.9 ps at SS). At 833 ps that leaves 156.1 ps
+       for a path of 153.6 ps with the hold cell that shift hold needs
+       (+2.5 ps on 1.1's layout), and the window between the two checks is
+       about 26 ps, less than one hold cell.
+     - serious for sign-off, none for the function
+     - The bound stays one clk_core period, since the shift round takes
+       hold cells off these inputs one at a time while shift hold stays at
+       least 10 ps (runs/13_scan_order.rst). If a layout misses, these
+       inputs only reach scan data pins that are not selected in functional
+       mode, so a fixed bound that is not a period is the next step.
+     - sign-off setup in functional mode and hold in shift mode, on the
+       grade's layout (runs/15_grade.rst: scan_in[14] is the worst
+       functional path at SS, +27.1 ps)
+   * - G2
+     - The backdoor's i x W product in the address unit
+       (backdoor_s2_descriptor_q to backdoor_s3_position_q), the function's
+       worst path in release 1.1 at +71.0 ps, is -3.0 ps on 1.1's layout
+       at 833 ps. Eight endpoints of the two i x W stages are under +25 ps.
+     - minor
+     - None in the RTL. The grade is synthesized and repaired against its
+       own constraints, with SLVT at 5% of the 32% allowed.
+     - ``make grade-paths`` and sign-off setup at SS (runs/15_grade.rst)
+   * - G3
+     - The bank clock gates' enables (from u_row_engine.window_valid_q and
+       u_emu.mid_cycle_q) lose the insertion delay from the period: +64.1 ps
+       on 1.1's tree at 833 ps, and about -9 ps if clk_core were at the
+       380 ps of insertion that the specification allows.
+     - minor
+     - None in the RTL. The grade keeps the clock structure of 1.1, whose
+       insertion is near 320 ps, and the clock check reports it.
+     - sign-off's gating setup at SS on ``u_bank[*].u_gate`` and
+       ``make grade-checks`` (runs/15_grade.rst: +110.7 ps)

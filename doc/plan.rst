@@ -887,6 +887,17 @@ does not come out of them. On the design side the 820 ps leave about
 940 ps of the 1,818 ps cycle for the path between pin and register in each
 direction. The backdoor keeps about 1,050 ps of its 2,500 ps.
 
+The 1,200 MHz grade of release 1.2 keeps every port budget in absolute
+time, so the design side keeps about 796 ps of its 1,666 ps cycle and the
+scan ports 333.2 ps of delay (40% of 833 ps). A clock gate's enable has
+less than a register's share, because the gate sits above most of the tree
+and its own setup comes off too. The request data gate, enabled straight
+from emu_req_valid, keeps about 526 ps of the 796 after 214 ps of insertion
+below it and 56 ps of gate setup, for a path of about 160 ps. The bounds of
+one clk_core period on the crossings, the scan hops and the reset pins
+become 833 ps. The budgets were recomputed at these periods before the
+grade was built (design review, G1 to G3).
+
 Sign-off
 --------
 
