@@ -269,12 +269,13 @@ picture: $(PICTURE_DEF)
 	python3 scripts/picture.py --no-power $(PICTURE_DEF) $(REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png
 
 # The README's floorplan picture of the final layout (DOC_PICTURE_DEF names the
-# ECO's): macros, and standard cells coloured by unit, 640 pixels wide in 256
-# colors (ImageMagick)
+# ECO's or the grade's, DOC_PICTURE another file): macros, and standard cells
+# coloured by unit, 640 pixels wide in 256 colors (ImageMagick)
 DOC_PICTURE_DEF ?= $(BUILD)/7_eco.def
+DOC_PICTURE ?= doc/layout.png
 doc-picture: $(DOC_PICTURE_DEF)
 	python3 scripts/floorplan_picture.py --width 640 $(DOC_PICTURE_DEF) $(REPORTS)/floorplan.ppm
-	convert $(REPORTS)/floorplan.ppm -colors 256 PNG8:doc/layout.png
+	convert $(REPORTS)/floorplan.ppm -colors 256 PNG8:$(DOC_PICTURE)
 
 # Function: lock, design, bench, coverage and mutants
 function:

@@ -367,6 +367,70 @@ What the chip sees change:
 * power: the 62 new flip-flops on the ring node's clk_core side run on the
   ungated clock, so idle standard-cell power is 5.65% of full load (5.28%).
 
+Release 1.2, the 1,200 MHz grade
+--------------------------------
+
+Release 1.2 is release 1.1 at clk_core 1,200 MHz and clk_emu 600 MHz. The
+function, the registers and the interface are those of 1.1, and so are the
+outline, pins, pin order and supply pins, so the chip can take either grade
+in the same slot. The grade was laid out again from synthesis with the same
+floorplan, grid and clock structure (runs/15_grade.rst), so its cells,
+wiring and hand-off views are its own.
+
+=========  ========  ========  ===============================================
+clock      1.1       1.2       note
+=========  ========  ========  ===============================================
+clk_core   909 ps    833 ps    setup uncertainty 25 ps (27 in 1.1)
+clk_emu    1,818 ps  1,666 ps  setup uncertainty 50 ps (54.5), edges aligned
+clk_host   2.5 ns    2.5 ns    unchanged
+clk_ring   10 ns     10 ns     unchanged
+=========  ========  ========  ===============================================
+
+The port delays stay in absolute time (820 ps design side, 1,375 ps
+backdoor, 4 ns ring), so the fabric and host controller keep their own
+budgets. The tile's share on the design side falls to about 796 of 1,666 ps,
+the scan ports get 333.2 ps (40% of 833 ps) in functional mode, and the
+resets are bounded to 833 ps from the pin to their synchronizers.
+
+Mean clock arrival in sign-off, from which the port budgets count (ps):
+
+========  =====  =====  =====
+clock     SS     TT     FF
+========  =====  =====  =====
+clk_core  297.8  219.5  176.4
+clk_emu   290.8  211.6  169.5
+clk_host  307.2  224.4  179.7
+clk_ring  288.9  217.3  178.4
+========  =====  =====  =====
+
+clk_emu arrives about 12 ps earlier than in 1.1 at SS (302.8 ps), and
+fabric tiles that balance to it should take the grade's figure. Skew of
+clk_core is 56.2, 49.6 and 45.7 ps at SS, TT and FF and its insertion
+323.4 ps at SS, against 60 and 380 ps.
+
+What else the chip sees change:
+
+* power: 157.9 mW at TT under the workload's full load, of which 120.3 mW
+  is the macros' estimate at the scaled figures of the specification, and
+  idle standard-cell power is 6.18% of full load. The static drop is 1.78%
+  on VDD and 1.80% on VSS.
+* the scan chains: 16 chains of 637 to 645 flip-flops, so a pattern
+  shifts 645 cycles.
+* the margins: hold at FF is +7.3 ps in functional mode and +5.5 ps in
+  shift mode, and the worst functional setup path at SS (+27.1 ps) is the
+  scan input scan_in[14], which only the test mode uses.
+* port timing, from sign-off's timing of the grade: input hold on the
+  design side at FF is +9.8 ps (emu_req_wdata[109] into u_emu.request_q,
+  +24.7 ps in 1.1), so a fabric register whose clk_emu arrives ahead of
+  the tile's mean has less to spare. Input setup keeps at least +203.8 ps
+  at SS (host_rsp_ready), output setup at least +467.0 ps at SS
+  (host_rsp_data[0]) and output hold +57.1 ps at FF (host_rsp_data[14]).
+* the hand-off views of ``make grade-handoff`` in ``build/bae_1200/handoff``.
+  HANDOFF
+* one open sign-off item, a gate-level testbench run that fails on a fault
+  of the testbench's own model (``signoff/pending``). The grade is
+  therefore not signed off, although every other check passes.
+
 Estimates
 ---------
 

@@ -297,3 +297,27 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - not read
      - 0 after routing, 0 final (deck: 0), both layouts
      - 33,256 for 1.1 (cells 9,146 without fill and taps)
+   * - 15_grade, placement at 833 ps
+     - placement
+     - +48.8 ps
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 33,292
+   * - 15_grade, first layout
+     - sign-off, stopped after crossings failed (a synchronizer's first stage into a lockup latch)
+     - +33.8 ps func SS
+     - 0
+     - +28.2 ps func SS, other corners not read
+     - not read
+     - not read
+     - not read
+   * - 15_grade, stitch mended, record run
+     - sign-off, SIGNOFF FAIL on one gate-level run (a fault of the testbench's model, in signoff/pending); every own check passes
+     - +27.1 ps func SS
+     - 0
+     - +5.5 ps shift FF, +7.3 ps func FF
+     - not read
+     - 0 after routing, 0 final (deck: 0)
+     - 33,326 (cells 9,215 without fill and taps)

@@ -1,0 +1,276 @@
+Speed grade of release 1.2
+==========================
+
+Release 1.2 is release 1.1 at clk_core 1,200 MHz (833 ps) and clk_emu
+600 MHz (1,666 ps), in the same outline and pin-out, so that the board can
+take either grade in the same slot. The function, the RTL and the testbench
+are those of 1.1. ``make grade`` applies the ECO's patch to a copy of the
+frozen sources as ``make eco1`` does, retimes the copy's constraints with
+``scripts/grade_source.py`` and lays the copy out from synthesis by the same
+stage scripts, with the same floorplan, macro and pin placement, power grid
+and clock structure, into ``build/bae_1200``. ``signoff/bae_1200.toml``
+judges it against the grade's locked limits. Every run here is on 8 threads.
+
+The retimed constraints differ from 1.1's in 16 lines: the two periods, the
+two setup uncertainties (25 and 50 ps, 3% of each period), the functional
+scan-port delays (333.2 ps, 40% of 833 ps) and the ten bounds of one
+clk_core period (833 ps) on the FIFO pointers, the ring handshake, the error
+events, the reset pins, the scan inputs of chains 13 to 15 and the scan
+hops. The script stops if any of these lines is missing or if any figure of
+the old clocks is left; it was seen to stop on 1.0's constraints (nine
+bounds instead of ten) and on a copy with an added bound of 909 ps.
+
+Budgets at 833 ps
+-----------------
+
+Before the build, the plan's budgets were recomputed at 833 and 1,666 ps on
+the routed layout of 1.1 with the retimed constraints (design review, G1 to
+G3). None of them needs an RTL change. The scan-input bound leaves about
+26 ps between functional setup and shift hold on scan_in[13] to scan_in[15]
+(G1), the i x W product is 3 ps short as 1.1 placed it (G2), and the bank
+clock-gate enables would be short only at an insertion near the 380 ps
+limit (G3). The transfers between clk_emu and clk_core, the forwarding loop,
+the request data gate (+368.7 ps) and every port budget close at 833 ps on
+1.1's layout.
+
+Placement
+---------
+
+Synthesis against the grade's constraints gives 49,962 cells (50,205 for
+1.1 at 909 ps) with 1.6% SLVT. Placed timing at SS, with the scan flops,
+lockup latches, clock gates, OCV and uncertainty in and ideal clocks, met
+the period before the tree:
+
+.. code-block:: text
+
+   place: global   wns   -296.4 ps, tns    -1603.0 ps
+   place: repaired wns   -147.4 ps, tns    -1343.7 ps
+   place: legal    wns   -165.8 ps, tns    -1600.1 ps
+   place: timed    wns     48.8 ps, tns        0.0 ps
+
+The worst placed path was the design side's i x W product
+(design_s3_descriptor_q to design_s4_position_q), +48.8 ps. With that the
+layout went on through routing. The timing-driven placer pulled the address
+unit west beside the descriptor macro, where 1.1 had it at the east end of
+the band, and spread the host port along the east edge (picture below,
+drawn by ``make doc-picture DOC_PICTURE_DEF=build/bae_1200/7_eco.def
+DOC_PICTURE=runs/15_grade.png`` from the final DEF, in the colours of the
+README's picture).
+
+.. image:: 15_grade.png
+   :width: 480
+   :alt: floorplan of the grade's final layout, macros and standard cells by unit
+
+What failed on the way
+----------------------
+
+The first layout met timing in sign-off (func setup +33.8 ps at SS on
+scan_in[14], hold +28.2 ps at SS) but failed the crossings check:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed
+         fail synchroniser/u_host.u_req_fifo.write_gray_q: u_host.u_rsp_fifo.read_gray_q[6]
+         to u_host.u_rsp_fifo.u_read_gray_sync.stage1_q[6]: stage 1 of 2 must feed one
+         flip-flop of its own clock and nothing else, and feeds scan_lockup_14_18, ...
+
+The scan stitch already kept a synchronizer's first stage from ending a
+chain, but here one ended a run of its clock branch inside chain 14, so it
+drove the lockup latch into the next branch. The stitch now moves the last
+other flop of such a run behind it. In the grade this moved one flop
+(stage2_q[5] of the same synchronizer); 1.0's and 1.1's chains have no such
+run, and 1.0 rebuilt from placement with the new stitch gave a final DEF
+and netlist equal to run 14's byte for byte. The sign-off run was stopped
+after this item.
+
+The second layout is the one below. Its sign-off failed one item, the
+gate-level simulation of the synthesis netlist in +test=reset_host from
+start seed3:
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed
+         fail synth/test=reset_host: fails from seed3: BENCH FAIL, after: 9514943 ERROR design
+         port: read of memory 40 index 199 taken at cycle 5705 returned e8d328ae..., expected
+         1152547c... (known 00000000000000000000000000000000)
+
+The word's history in the testbench trace is a fill (e8d328ae...), a write
+burst that rst_host_n cut before it reached the word, and a second burst
+queued with 1152547c... that rst_host_n also cut before it started. The
+tile kept the fill, which the interface specification allows for both cut
+bursts. The testbench's model is at fault: when a burst is queued, the
+model takes its current guess for each word as the prior, and for a word
+still uncertain from the first cut burst that guess is the first burst's
+value, so the fill drops out of the candidates once the second burst is
+cut. The same run of the RTL fails in Verilator at 833 ps with
++verilator+seed+11, and at 909 ps with seeds 38, 42, 44, 50 and 58 (five of
+36 tried), so releases 1.0 and 1.1 carry the same weakness and passed only
+with the seeds that sign-off uses. A copy of the model that adds the
+earlier candidates to those of a cut burst passes every one of these runs,
+and the gate-level run from seed3 as well. The testbench is locked for this
+release, so the item stands in ``signoff/pending`` and the fix waits for
+the next testbench release.
+
+Result
+------
+
+Sign-off of ``signoff/bae_1200.toml`` on the second layout, with
+``--record`` (runs/signoff.csv):
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed
+   PASS  slack        39 of 39 items passed
+   FAIL  gatesim      23 of 24 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL bae_1200 (not signed off): 28 passed; failed: gatesim
+
+The frozen check compares ports, pins, pin order and outline with 1.1's
+final DEF, and all four are equal. ``make grade-equiv`` proves the grade's
+final netlist equal to the RTL it was built from:
+
+.. code-block:: text
+
+   equiv: layout: EQUIVALENT (exit 0) in 14 s
+   equiv: layout: compare points 3413 of 3413, open 0, broken 0, one-sided 0
+
+Slack in sign-off, in ps, release 1.1 at 909 ps against the grade at
+833 ps. TNS is 0 in every mode and corner of both. The function's own worst
+path leaves out the scan inputs and scan data pins (``make grade-paths``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.1 SS / TT / FF
+     - 1.2 SS / TT / FF
+   * - func setup, worst
+     - +48.1 / +178.4 / +247.3
+     - +27.1 / +128.7 / +151.4
+   * - func setup, the function alone
+     - +71.0 / +262.1 / +300.0
+     - +58.6 / +128.7 / +151.4
+   * - func hold
+     - +23.0 / +14.2 / +5.8
+     - +23.9 / +15.1 / +7.3
+   * - shift setup
+     - +4,321.2 / +4,429.3 / +4,487.8
+     - +4,384.3 / +4,476.9 / +4,524.3
+   * - shift hold
+     - +23.0 / +14.2 / +5.8
+     - +15.7 / +11.6 / +5.5
+
+The worst functional path at SS is again scan_in[14] into a scan data pin
+(u_host_reset.plain_stage_q[0]), +27.1 ps (G1). The function's own worst
+path at SS is the design side's i x W product (design_s3_descriptor_q[1]
+to design_s4_position_q[14]), +58.6 ps, and at TT and FF a read of the
+host request FIFO's macro into out_data_q, on the macro's typical-only
+view. The shift round took 4 of 6 hold cells off the three crossing scan
+inputs (scan_in[14] kept one, with 33.0 ps of shift hold in the round's own
+timing).
+
+Other figures, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 at 909 ps
+     - 1.2 at 833 ps
+   * - cells after synthesis
+     - 50,205
+     - 49,962
+   * - cells placed, with buffers, taps and repair
+     - 66,029
+     - 66,628
+   * - cell area without fill and taps
+     - 9,145.7 um2
+     - 9,215.4 um2
+   * - hold buffers
+     - 3.56% of cell area
+     - 3.85%
+   * - SLVT share
+     - 4.94%
+     - 7.82%
+   * - clk_core skew, SS / TT / FF
+     - 57.7 / 38.9 / 31.9 ps
+     - 56.2 / 49.6 / 45.7 ps
+   * - insertion delay, clk_core and clk_emu at SS
+     - 323.0 and 324.9 ps
+     - 323.4 and 310.7 ps
+   * - skew of clk_emu, clk_host, clk_ring at SS
+     - 38.8, 52.4, 52.5 ps
+     - 41.1, 49.2, 29.1 ps
+   * - power at TT, workload full load
+     - 147.6 mW (35.0 mW standard cells)
+     - 157.9 mW (37.6 mW standard cells)
+   * - idle standard-cell power
+     - 5.65% of full load
+     - 6.18%
+   * - static drop, VDD / VSS
+     - 1.63% / 1.35%
+     - 1.78% / 1.80%
+   * - worst slew at SS
+     - 302.8 ps
+     - 283.4 ps
+   * - wire length
+     - 1.087 M um
+     - 1.124 M um
+   * - longest scan chain
+     - 668
+     - 645
+
+The macro power in the figures is the specification's, scaled by
+1,200/1,100 (2.18 mW a RAM, 1.31 mW a register file), so 120.3 mW of the
+157.9 mW is the macros' estimate.
+
+The margins that were thinnest in 1.1 moved little with the new tree.
+clk_core skew at SS is 1.5 ps better (56.2 ps, 3.8 ps left), but TT and FF
+are worse by 10.7 and 13.8 ps, still well inside 60 ps. Hold at FF is
++7.3 ps in functional mode (1.5 ps better) and +5.5 ps in shift mode
+(0.3 ps worse), on the clk_emu to clk_core transfer request_q to
+ingress_q, which shift mode times at one edge with a single clock. The
+hold repair still aims at zero, so the tree alone does not buy margin
+there.
+
+Own checks on the grade's layout (``make grade-checks``), with sign-off's
+parasitics: every one passes.
+
+.. code-block:: text
+
+   CHECK scan_shift_errors 0 0 PASS                 (16 chains, 637 to 645 flops)
+   CHECK slvt_share_pct 7.82 32 PASS
+   CHECK hold_buffer_area_pct 3.85 7 PASS
+   CHECK clock_skew_clk_core_SS_ps 56.2 60 PASS
+   CHECK clock_insertion_clk_core_SS_ps 323.4 380 PASS
+   CHECK clock_insertion_clk_emu_SS_ps 310.7 380 PASS
+   CHECK idle_power_ratio_pct 6.18 15 PASS
+   CHECK backdoor_accesses_outside_slots_full_load 0 0 PASS
+   CHECK backdoor_slots_lost_full_load 0 0 PASS
+   check: pass  scan: longest chain 645 flops, 0.1% over the mean of 644.5 (limit 10%)
+   check: all passed                                 (floorplan, placement and final layout)
+
+Not run or not checked
+----------------------
+
+The tree of the grade was built by the same scripts and settings as 1.1's,
+and no setting was tried for the grade alone. Any such setting would change
+the inputs of release 1.0's stages as well, so the thinnest margins above
+stand as the tree gave them.
+
+The testbench's fix was tried only on a scratch copy of the model, outside
+the repository, because the testbench is locked for this release. The RTL
+runs with other seeds and random starts in Verilator were a probe beside
+sign-off (60 seeds of +test=reset_host). In 4 of the 24 runs from a random
+start at 833 ps the design port's two assertions fired on the first
+clk_core edge, before the first reset, because registers that start at
+random can show a known phase with the reset already released. Sign-off's
+RTL runs start from zero and its gate-level runs carry no assertions, so
+none of its checks sees this. It is a weakness of the assertions, not of
+the tile.
+
+The scan-input bound (G1) leaves the grade +27.1 ps of functional setup on
+scan_in[14]. A layout whose shift round keeps one more hold cell there would
+miss it, and the fallback would be a fixed bound on those inputs that is
+not a period.
