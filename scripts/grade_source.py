@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 # Sources of a speed grade: a patched copy (scripts/eco_source.py) retimed in place
 #
-# Only the periods of clk_core and clk_emu change, and with them what the
+# The periods of clk_core and clk_emu change, and with them what the
 # constraints derive from those periods: the setup uncertainty (3% of each
 # period), the functional budget of the scan ports (40% of the clk_core
-# period) and the bounds of one clk_core period on the crossings, the scan
-# hops and the reset pins. Each edit must match the expected number of lines,
-# and no figure of the old clocks may remain, so that a changed SDC stops the
-# build instead of being half retimed.
+# period), and the bounds that must stay within one clk_core period, those
+# of the FIFOs' Gray pointers and of the reset pins. The other bounds of the
+# release's period (the ring handshake, the error events, the scan inputs
+# and the scan hops) do not depend on it, and keep its figure. Each edit must
+# match the expected number of lines, and no other figure of the old clocks
+# may remain, so that a changed SDC stops the build instead of being half
+# retimed.
 
 import argparse
 import json
@@ -46,8 +49,10 @@ def main():
         (r"^(set_clock_uncertainty -setup )([\d.]+)( \[get_clocks clk_core\])", 0.03 * core, 1),
         (r"^(set_clock_uncertainty -setup )([\d.]+)( \[get_clocks clk_emu\])", 0.03 * emu, 1),
         (r"^(set_(?:input|output)_delay \{\*\}\$test_clock -max )([\d.]+)( )", 0.4 * core, 2),
-        (r"^(\s*set_max_delay )([\d.]+)( -ignore_clock_latency)", core, 10),
     ]
+    bound = r"^(\s*set_max_delay )([\d.]+)( -ignore_clock_latency)"
+    retimed_bounds = (r"\$reset_pins", r"\$fifo\.")
+    bounds_expected = {"retimed": 3, "kept": 7}
 
     sdc_path = os.path.join(arguments.folder, "constraints", "func.sdc")
     with open(sdc_path) as source:
@@ -66,11 +71,45 @@ def main():
         if matched != expected:
             sys.exit(f"grade_source: {pattern} matched {matched} lines of func.sdc, not {expected}")
 
+    # Bounds of one period, each taken with its continuation lines
+    kept_lines = set()
+    bounds_found = {"retimed": 0, "kept": 0}
     for index, line in enumerate(lines):
+        found = re.match(bound, line)
+        if not found:
+            continue
+        if found.group(2) != number(old_core):
+            sys.exit(f"grade_source: func.sdc line {index + 1} bounds {found.group(2)}, not the period: {line.strip()}")
+        statement = line
+        last = index
+        while lines[last].rstrip().endswith("\\") and last + 1 < len(lines):
+            last += 1
+            statement += " " + lines[last].strip()
+        if any(re.search(name, statement) for name in retimed_bounds):
+            lines[index] = line[:found.start(2)] + number(core) + line[found.end(2):]
+            bounds_found["retimed"] += 1
+            print(f"grade_source: func.sdc line {index + 1}: {lines[index].strip()}")
+        else:
+            kept_lines.add(index)
+            bounds_found["kept"] += 1
+            print(f"grade_source: func.sdc line {index + 1} kept: {statement.strip()}")
+    if bounds_found != bounds_expected:
+        sys.exit(f"grade_source: bounds of func.sdc {bounds_found}, not {bounds_expected}")
+
+    for index, line in enumerate(lines):
+        if index in kept_lines:
+            continue
         code = line.split("#")[0]
         left = old_figures & set(re.findall(r"(?<![\w.])\d+(?:\.\d+)?(?![\w.])", code))
         if left:
             sys.exit(f"grade_source: func.sdc line {index + 1} still holds {', '.join(sorted(left))}: {line.strip()}")
+
+    # Say so in the copy, whose comments speak of one clk_core period
+    note = [f"# Speed grade at clk_core {number(core)} ps and clk_emu {number(emu)} ps, retimed from the release's",
+            f"# constraints by scripts/grade_source.py. The bounds of the ring handshake, the error",
+            f"# events, the scan inputs and the scan hops keep the release's {number(old_core)} ps, since none",
+            f"# of them depends on the clk_core period."]
+    lines[1:1] = note
     with open(sdc_path, "w") as target:
         target.write("\n".join(lines))
 
