@@ -38,7 +38,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 	$(PNR) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 
 $(BUILD)/7_clock.odb: $(STAMPS)/eco_clock.sha
-	SDC=$(FUNC_SDC) ECO_EDITS=flow/eco_clock.tcl ECO_FROM=6_final ECO_TO=7_clock ECO_SLEW=0 \
+	SDC=$(FUNC_SDC) ECO_EDITS=$(CLOCK_EDITS) ECO_FROM=6_final ECO_TO=7_clock ECO_SLEW=0 \
 		$(PNR) -log $(LOGS)/7_clock.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/7_clock.log; exit 1; }
 	@grep -h "^eco:" $(LOGS)/7_clock.log
 
