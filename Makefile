@@ -72,9 +72,12 @@ $(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb scripts/gds_merge.py
 # the mode it is timed in. The clock round, in functional mode, evens the macros'
 # clock arrivals against the registers and meets hold again. The standing shift
 # round after it buffers the test inputs, meets hold in shift mode and repairs
-# slew on the routed wires.
+# slew on the routed wires. CLOCK_EDITS names the clock round's edits, which
+# the speed grade follows with setup repair.
+CLOCK_EDITS ?= flow/eco_clock.tcl
+export CLOCK_EDITS
 $(STAMPS)/eco_clock.sha: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(STAMPS)/finish.sha $(FUNC_SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl flow/eco_clock.tcl,)
+	$(call stamp,$(STAMPS)/finish.sha $(FUNC_SDC) flow/settings.tcl tools/layout_hooks.tcl flow/eco.tcl $(sort flow/eco_clock.tcl $(CLOCK_EDITS)),)
 
 ECO_EDITS ?= flow/eco_shift.tcl
 ECO_SDC ?= constraints/shift.sdc
@@ -201,6 +204,7 @@ GRADE_STAGE ?= gds
 grade_design_files = $(shell python3 -c 'import json; design = json.load(open("$(GRADE_SOURCE)/design.json")); \
 	print(" ".join(design["$(1)"] if "$(1)" == "files" else design["bench"]["files"]))')
 GRADE_FLOW = BUILD=$(GRADE_BUILD) SDC=$(GRADE_FUNC_SDC) FUNC_SDC=$(GRADE_FUNC_SDC) ECO_SDC=$(GRADE_SHIFT_SDC) \
+	CLOCK_EDITS=flow/grade_clock.tcl \
 	SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) RTL_FILES="$(call grade_design_files,files)" \
 	BENCH_FILES="$(call grade_design_files,bench)" CHECK_BENCH_ARGS=+period_ns=0.833
 
