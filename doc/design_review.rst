@@ -293,14 +293,13 @@ in every testbench run.
        (+2.5 ps on 1.1's layout), and the window between the two checks is
        about 26 ps, less than one hold cell.
      - serious for sign-off, none for the function
-     - The bound stays one clk_core period, since the shift round takes
-       hold cells off these inputs one at a time while shift hold stays at
-       least 10 ps (runs/13_scan_order.rst). If a layout misses, these
-       inputs only reach scan data pins that are not selected in functional
-       mode, so a fixed bound that is not a period is the next step.
+     - In the grade these inputs and the scan hops keep 1.1's bound of
+       909 ps, which is not tied to the period. They reach only scan data
+       pins that are not selected in functional mode, and shift mode times
+       them with the scan clock. The first two layouts of the grade, built
+       with the bound at 833 ps, met it by +33.8 and +27.1 ps.
      - sign-off setup in functional mode and hold in shift mode, on the
-       grade's layout (runs/15_grade.rst: scan_in[14] is the worst
-       functional path at SS, +27.1 ps)
+       grade's layout (runs/15_grade.rst)
    * - G2
      - The backdoor's i x W product in the address unit
        (backdoor_s2_descriptor_q to backdoor_s3_position_q), the function's

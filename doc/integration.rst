@@ -390,7 +390,9 @@ The port delays stay in absolute time (820 ps design side, 1,375 ps
 backdoor, 4 ns ring), so the fabric and host controller keep their own
 budgets. The tile's share on the design side falls to about 796 of 1,666 ps,
 the scan ports get 333.2 ps (40% of 833 ps) in functional mode, and the
-resets are bounded to 833 ps from the pin to their synchronizers.
+resets are bounded to 833 ps from the pin to their synchronizers. The
+bounds inside the tile on the ring handshake, the error events and the scan
+paths keep 1.1's 909 ps, because they do not depend on the period.
 
 Mean clock arrival in sign-off, from which the port budgets count (ps):
 

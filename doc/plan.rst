@@ -893,10 +893,12 @@ scan ports 333.2 ps of delay (40% of 833 ps). A clock gate's enable has
 less than a register's share, because the gate sits above most of the tree
 and its own setup comes off too. The request data gate, enabled straight
 from emu_req_valid, keeps about 526 ps of the 796 after 214 ps of insertion
-below it and 56 ps of gate setup, for a path of about 160 ps. The bounds of
-one clk_core period on the crossings, the scan hops and the reset pins
-become 833 ps. The budgets were recomputed at these periods before the
-grade was built (design review, G1 to G3).
+below it and 56 ps of gate setup, for a path of about 160 ps. The bounds on
+the FIFOs' Gray pointers and on the reset pins become 833 ps, because each
+must stay within one clk_core period. Those of the ring handshake, the error
+events, the scan inputs and the scan hops keep 909 ps, since none of them
+depends on the period. The budgets were recomputed at these periods before
+the grade was built (design review, G1 to G3).
 
 Sign-off
 --------

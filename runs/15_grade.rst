@@ -11,23 +11,28 @@ stage scripts, with the same floorplan, macro and pin placement, power grid
 and clock structure, into ``build/bae_1200``. ``signoff/bae_1200.toml``
 judges it against the grade's locked limits. Every run here is on 8 threads.
 
-The retimed constraints differ from 1.1's in 16 lines: the two periods, the
-two setup uncertainties (25 and 50 ps, 3% of each period), the functional
-scan-port delays (333.2 ps, 40% of 833 ps) and the ten bounds of one
-clk_core period (833 ps) on the FIFO pointers, the ring handshake, the error
-events, the reset pins, the scan inputs of chains 13 to 15 and the scan
-hops. The script stops if any of these lines is missing or if any figure of
-the old clocks is left; it was seen to stop on 1.0's constraints (nine
-bounds instead of ten) and on a copy with an added bound of 909 ps.
+The retimed constraints differ from 1.1's in nine lines and a note at
+their head: the two periods, the two setup uncertainties (25 and 50 ps, 3%
+of each period), the functional scan-port delays (333.2 ps, 40% of 833 ps,
+as the grade's limits ask), and the three bounds that must stay within one
+clk_core period, those of the FIFOs' Gray pointers and of the reset pins
+(833 ps). The bounds of the ring handshake, the error events, the scan
+inputs of chains 13 to 15 and the scan hops keep 1.1's 909 ps, because none
+of them depends on the period (design review, G1). The script stops if any
+of these lines is missing or if any other figure of the old clocks is left.
+It was seen to stop on 1.0's constraints (six kept bounds instead of seven)
+and on a copy with an added bound of 909 ps.
 
 Budgets at 833 ps
 -----------------
 
 Before the build, the plan's budgets were recomputed at 833 and 1,666 ps on
-the routed layout of 1.1 with the retimed constraints (design review, G1 to
-G3). None of them needs an RTL change. The scan-input bound leaves about
-26 ps between functional setup and shift hold on scan_in[13] to scan_in[15]
-(G1), the i x W product is 3 ps short as 1.1 placed it (G2), and the bank
+the routed layout of 1.1, with its constraints retimed in full (every bound
+at 833 ps), in OpenROAD on sign-off's parasitics (design review, G1 to G3).
+None of the faults needs an RTL change. A scan-input bound of 833 ps would
+leave about 26 ps between functional setup and shift hold on scan_in[13] to
+scan_in[15], less than one hold cell (G1), so the final constraints keep
+909 ps there. The i x W product is 3 ps short as 1.1 placed it (G2), and the bank
 clock-gate enables would be short only at an insertion near the 380 ps
 limit (G3). The transfers between clk_emu and clk_core, the forwarding loop,
 the request data gate (+368.7 ps) and every port budget close at 833 ps on
