@@ -41,20 +41,20 @@ bae_1200,bench_full_start_ns,19521
 bae_1200,bench_idle_end_ns,24411
 bae_1200,bench_idle_start_ns,22211
 bae_1200,bench_read_latency_emu_cycles,7
-bae_1200,cell_area_um2,9215.36
+bae_1200,cell_area_um2,9424.22
 bae_1200,core_area_um2,51159
 bae_1200,die_area_um2,52154.6
 bae_1200,excepted_endpoints,742
 bae_1200,exceptions,27
-bae_1200,hold_slack_ns,0.005512
-bae_1200,max_delays_ns,0.833
+bae_1200,hold_slack_ns,0.008391
+bae_1200,max_delays_ns,1.742
 bae_1200,multicycles,1
 bae_1200,period_ns,0.833
-bae_1200,power_mw,157.896
-bae_1200,setup_slack_ns,0.027103
-bae_1200,synth_cells,49962
-bae_1200,timed_endpoints,47494
-bae_1200,wire_length_um,1.12449e+06
+bae_1200,power_mw,159.19
+bae_1200,setup_slack_ns,0.041308
+bae_1200,synth_cells,49924
+bae_1200,timed_endpoints,47488
+bae_1200,wire_length_um,1.20714e+06
 bae_eco1,bench_backdoor_accesses_per_kslot,975
 bae_eco1,bench_backdoor_read_w128_per_kslot,701
 bae_eco1,bench_backdoor_read_w32_per_kslot,974
