@@ -299,7 +299,8 @@ in every testbench run.
        them with the scan clock. The first two layouts of the grade, built
        with the bound at 833 ps, met it by +33.8 and +27.1 ps.
      - sign-off setup in functional mode and hold in shift mode, on the
-       grade's layout (runs/15_grade.rst)
+       grade's layout (runs/15_grade.rst: scan_in[13] to scan_in[15] at
+       +60.7 ps or more, shift hold +8.4 ps at worst)
    * - G2
      - The backdoor's i x W product in the address unit
        (backdoor_s2_descriptor_q to backdoor_s3_position_q), the function's
@@ -308,7 +309,8 @@ in every testbench run.
      - minor
      - None in the RTL. The grade is synthesized and repaired against its
        own constraints, with SLVT at 5% of the 32% allowed.
-     - ``make grade-paths`` and sign-off setup at SS (runs/15_grade.rst)
+     - ``make grade-paths`` and sign-off setup at SS (runs/15_grade.rst:
+       the i x W stages at +41.3 ps or more)
    * - G3
      - The bank clock gates' enables (from u_row_engine.window_valid_q and
        u_emu.mid_cycle_q) lose the insertion delay from the period: +64.1 ps
@@ -318,4 +320,5 @@ in every testbench run.
      - None in the RTL. The grade keeps the clock structure of 1.1, whose
        insertion is near 320 ps, and the clock check reports it.
      - sign-off's gating setup at SS on ``u_bank[*].u_gate`` and
-       ``make grade-checks`` (runs/15_grade.rst: +110.7 ps)
+       ``make grade-checks`` (runs/15_grade.rst: +91.6 ps at 335 ps of
+       insertion)

@@ -399,34 +399,33 @@ Mean clock arrival in sign-off, from which the port budgets count (ps):
 ========  =====  =====  =====
 clock     SS     TT     FF
 ========  =====  =====  =====
-clk_core  297.8  219.5  176.4
-clk_emu   290.8  211.6  169.5
-clk_host  307.2  224.4  179.7
-clk_ring  288.9  217.3  178.4
+clk_core  313.5  232.1  187.3
+clk_emu   306.0  227.7  185.0
+clk_host  329.6  239.3  191.0
+clk_ring  305.9  227.2  184.5
 ========  =====  =====  =====
 
-clk_emu arrives about 12 ps earlier than in 1.1 at SS (302.8 ps), and
-fabric tiles that balance to it should take the grade's figure. Skew of
-clk_core is 56.2, 49.6 and 45.7 ps at SS, TT and FF and its insertion
-323.4 ps at SS, against 60 and 380 ps.
+clk_emu arrives about 3 ps later than in 1.1 at SS (302.8 ps), and fabric
+tiles that balance to it should take the grade's figure. Skew of clk_core
+is 58.8, 47.8 and 40.4 ps at SS, TT and FF and its insertion 335.2 ps at
+SS, against 60 and 380 ps.
 
 What else the chip sees change:
 
-* power: 157.9 mW at TT under the workload's full load, of which 120.3 mW
+* power: 159.2 mW at TT under the workload's full load, of which 120.2 mW
   is the macros' estimate at the scaled figures of the specification, and
-  idle standard-cell power is 6.18% of full load. The static drop is 1.78%
-  on VDD and 1.80% on VSS.
+  idle standard-cell power is 5.96% of full load. The static drop is 1.83%
+  on VDD and 1.47% on VSS.
 * the scan chains: 16 chains of 637 to 645 flip-flops, so a pattern
   shifts 645 cycles.
-* the margins: hold at FF is +7.3 ps in functional mode and +5.5 ps in
-  shift mode, and the worst functional setup path at SS (+27.1 ps) is the
-  scan input scan_in[14], which only the test mode uses.
+* the margins: hold at FF is +8.4 ps in both modes (+5.8 ps in 1.1), and
+  clk_core skew at SS is 58.8 ps (57.7 ps), now the thinnest margin.
 * port timing, from sign-off's timing of the grade: input hold on the
-  design side at FF is +9.8 ps (emu_req_wdata[109] into u_emu.request_q,
+  design side at FF is +16.6 ps (emu_req_wdata[64] into u_emu.request_q,
   +24.7 ps in 1.1), so a fabric register whose clk_emu arrives ahead of
-  the tile's mean has less to spare. Input setup keeps at least +203.8 ps
-  at SS (host_rsp_ready), output setup at least +467.0 ps at SS
-  (host_rsp_data[0]) and output hold +57.1 ps at FF (host_rsp_data[14]).
+  the tile's mean has less to spare. Input setup keeps at least +238.4 ps
+  at SS (host_rsp_ready), output setup at least +310.9 ps at SS
+  (emu_rsp_rdata[72]) and output hold +53.9 ps at FF (host_rsp_data[26]).
 * the hand-off views of ``make grade-handoff`` in ``build/bae_1200/handoff``.
   HANDOFF
 * one open sign-off item, a gate-level testbench run that fails on a fault

@@ -41,24 +41,27 @@ the request data gate (+368.7 ps) and every port budget close at 833 ps on
 Placement
 ---------
 
-Synthesis against the grade's constraints gives 49,962 cells (50,205 for
-1.1 at 909 ps) with 1.6% SLVT. Placed timing at SS, with the scan flops,
-lockup latches, clock gates, OCV and uncertainty in and ideal clocks, met
-the period before the tree:
+Synthesis against the grade's final constraints gives 49,924 cells
+(50,205 for 1.1 at 909 ps) with 1.4% SLVT. Placed timing at SS, with the
+scan flops, lockup latches, clock gates, OCV and uncertainty in and ideal
+clocks, met the period before the tree in each of the four layouts. That
+of the final layout:
 
 .. code-block:: text
 
-   place: global   wns   -296.4 ps, tns    -1603.0 ps
-   place: repaired wns   -147.4 ps, tns    -1343.7 ps
-   place: legal    wns   -165.8 ps, tns    -1600.1 ps
-   place: timed    wns     48.8 ps, tns        0.0 ps
+   place: global   wns    -93.5 ps, tns    -1004.9 ps
+   place: repaired wns   -113.9 ps, tns     -766.3 ps
+   place: legal    wns   -106.8 ps, tns     -806.6 ps
+   place: timed    wns     47.3 ps, tns        0.0 ps
 
-The worst placed path was the design side's i x W product
-(design_s3_descriptor_q to design_s4_position_q), +48.8 ps. With that the
-layout went on through routing. The timing-driven placer pulled the address
+The worst placed path was the scheduler's conflict check from the design
+port's phase bit (u_emu.mid_cycle_q to u_scheduler.conflict_q), +47.3 ps,
+and in the first two layouts the design side's i x W product (+48.8 ps).
+With that each layout went on through routing. The timing-driven placer pulled the address
 unit west beside the descriptor macro, where 1.1 had it at the east end of
-the band, and spread the host port along the east edge (picture below,
-drawn by ``make doc-picture DOC_PICTURE_DEF=build/bae_1200/7_eco.def
+the band, and split the host port's logic between the west, beside the
+address unit, and the east edge beside its FIFO macros (picture of the
+final layout below, drawn by ``make doc-picture DOC_PICTURE_DEF=build/bae_1200/7_eco.def
 DOC_PICTURE=runs/15_grade.png`` from the final DEF, in the colours of the
 README's picture).
 
@@ -88,9 +91,11 @@ run, and 1.0 rebuilt from placement with the new stitch gave a final DEF
 and netlist equal to run 14's byte for byte. The sign-off run was stopped
 after this item.
 
-The second layout is the one below. Its sign-off failed one item, the
-gate-level simulation of the synthesis netlist in +test=reset_host from
-start seed3:
+The first two layouts were built with every bound of one period retimed
+to 833 ps. The second met timing (func setup +27.1 ps at SS on scan_in[14],
+hold +5.5 ps at FF) and its sign-off, recorded in runs/signoff.csv, failed
+one item, the gate-level simulation of the synthesis netlist in
++test=reset_host from start seed3:
 
 .. code-block:: text
 
@@ -114,26 +119,66 @@ with the seeds that sign-off uses. A copy of the model that adds the
 earlier candidates to those of a cut burst passes every one of these runs,
 and the gate-level run from seed3 as well. The testbench is locked for this
 release, so the item stands in ``signoff/pending`` and the fix waits for
-the next testbench release.
+the next testbench release. Every layout of the grade meets it the same
+way, since the run depends on the testbench and the seed, not on the
+layout.
+
+The budget review gave no reason to retime the bounds of the ring
+handshake, the error events, the scan inputs and the scan hops, and a
+reason against it for the scan inputs (G1), so the third layout kept 909 ps
+on them. Its synthesis and placement came out slightly different (placed
++47.3 ps), and after routing one read of the host request FIFO missed:
+
+.. code-block:: text
+
+   route: extracted setup wns    -35.4 ps, tns      -35.4 ps, hold wns      6.2 ps
+   u_host.u_req_fifo.u_ram[1].u_macro/rdata_out[12] (fakeregfile_64x64)   67.2 fF
+   _081248_/Y (AO32x1_ASAP7_75t_R)   544.5 ps   (u_host.u_req_fifo.out_data_q[76]/D: -35.45 ps)
+
+The placer had put out_data_q[76] and its two gates at x = 43 um, beside
+their loads in the address unit, 215 um from the macro at the east edge,
+and the route stage's repair had left the long wire as it was. The clock
+round then delayed the macro's read clock to even it with the registers, as
+its script assumes the read paths have 100 ps to spare, and took the path
+to -54.6 ps. The grade's clock round (``flow/grade_clock.tcl``) now follows
+the release's with setup repair, which buffers such a wire, and hold repair
+after it. The fourth layout is the third with that round:
+
+.. code-block:: text
+
+   eco: before   setup wns    -35.4 ps, tns      -35.4 ps, hold wns      8.5 ps
+   eco: 28 macro clock pins delayed, 28 buffers
+   eco: after    setup wns     25.6 ps, tns        0.0 ps, hold wns      8.5 ps
+
+Release 1.0 and 1.1 keep their clock round unchanged, so their stages are
+not redone.
+
+The detailed router left 49 markers in the third and fourth layouts, 32 of
+them shorts on M6, all in one patch under the north edge between x = 113
+and 126 um, where the scan ports come in ("more nets than tracks"). The
+reroutes of the clock round brought them to 30 and those of the shift round
+to none, and sign-off's routing and DRC checks find nothing. The second
+layout had none there, so the patch is as sensitive to the placement as
+the south bank rows were in run 12.
 
 Result
 ------
 
-Sign-off of ``signoff/bae_1200.toml`` on the second layout, with
+Sign-off of ``signoff/bae_1200.toml`` on the fourth layout, with
 ``--record`` (runs/signoff.csv):
 
 .. code-block:: text
 
    PASS  crossings    9 of 9 items passed
-   PASS  slack        39 of 39 items passed
-   FAIL  gatesim      23 of 24 items passed
    PASS  frozen       4 of 4 items passed
+   PASS  slack        39 of 39 items passed
    PASS  drc          3 of 3 items passed
-   SIGNOFF FAIL bae_1200 (not signed off): 28 passed; failed: gatesim
+   SIGNOFF OPEN bae_1200 (not signed off): 28 passed; open: gatesim
 
-The frozen check compares ports, pins, pin order and outline with 1.1's
-final DEF, and all four are equal. ``make grade-equiv`` proves the grade's
-final netlist equal to the RTL it was built from:
+The only item that does not pass is the listed gate-level run. The frozen
+check compares ports, pins, pin order and outline with 1.1's final DEF, and
+all four are equal. ``make grade-equiv`` proves the grade's final netlist
+equal to the RTL it was built from:
 
 .. code-block:: text
 
@@ -152,28 +197,29 @@ path leaves out the scan inputs and scan data pins (``make grade-paths``).
      - 1.2 SS / TT / FF
    * - func setup, worst
      - +48.1 / +178.4 / +247.3
-     - +27.1 / +128.7 / +151.4
+     - +41.3 / +175.3 / +215.0
    * - func setup, the function alone
      - +71.0 / +262.1 / +300.0
-     - +58.6 / +128.7 / +151.4
+     - +41.3 / +175.3 / +225.0
    * - func hold
      - +23.0 / +14.2 / +5.8
-     - +23.9 / +15.1 / +7.3
+     - +28.1 / +15.7 / +8.4
    * - shift setup
      - +4,321.2 / +4,429.3 / +4,487.8
-     - +4,384.3 / +4,476.9 / +4,524.3
+     - +4,317.3 / +4,427.7 / +4,489.7
    * - shift hold
      - +23.0 / +14.2 / +5.8
-     - +15.7 / +11.6 / +5.5
+     - +28.1 / +15.7 / +8.4
 
-The worst functional path at SS is again scan_in[14] into a scan data pin
-(u_host_reset.plain_stage_q[0]), +27.1 ps (G1). The function's own worst
-path at SS is the design side's i x W product (design_s3_descriptor_q[1]
-to design_s4_position_q[14]), +58.6 ps, and at TT and FF a read of the
-host request FIFO's macro into out_data_q, on the macro's typical-only
-view. The shift round took 4 of 6 hold cells off the three crossing scan
-inputs (scan_in[14] kept one, with 33.0 ps of shift hold in the round's own
-timing).
+Worst paths before and after. In 1.1 the worst functional path at SS was
+the scan input scan_in[14] into a scan data pin (+48.1 ps), and the
+function's own the backdoor's i x W product (+71.0 ps). In the grade the
+function itself is the worst at SS: the design side's range check after
+the i x W product (design_s3_index_q[2] to design_s4_out_of_range_q,
++41.3 ps), then a bank read into the row engine's window (+41.9 ps). The
+scan inputs, with 1.1's bound kept, follow at +60.7 ps (scan_in[15]). At TT
+and FF the worst are bank reads into the window, on the macros'
+typical-only view, and at FF a scan hop behind a lockup latch (+215.0 ps).
 
 Other figures, before and after:
 
@@ -185,76 +231,76 @@ Other figures, before and after:
      - 1.2 at 833 ps
    * - cells after synthesis
      - 50,205
-     - 49,962
+     - 49,924
    * - cells placed, with buffers, taps and repair
      - 66,029
-     - 66,628
+     - 66,698
    * - cell area without fill and taps
      - 9,145.7 um2
-     - 9,215.4 um2
+     - 9,424.2 um2
    * - hold buffers
      - 3.56% of cell area
-     - 3.85%
+     - 3.40%
    * - SLVT share
      - 4.94%
-     - 7.82%
+     - 8.34%
    * - clk_core skew, SS / TT / FF
      - 57.7 / 38.9 / 31.9 ps
-     - 56.2 / 49.6 / 45.7 ps
+     - 58.8 / 47.8 / 40.4 ps
    * - insertion delay, clk_core and clk_emu at SS
      - 323.0 and 324.9 ps
-     - 323.4 and 310.7 ps
+     - 335.2 and 328.8 ps
    * - skew of clk_emu, clk_host, clk_ring at SS
      - 38.8, 52.4, 52.5 ps
-     - 41.1, 49.2, 29.1 ps
+     - 41.4, 54.5, 34.3 ps
    * - power at TT, workload full load
      - 147.6 mW (35.0 mW standard cells)
-     - 157.9 mW (37.6 mW standard cells)
+     - 159.2 mW (39.0 mW standard cells)
    * - idle standard-cell power
      - 5.65% of full load
-     - 6.18%
+     - 5.96%
    * - static drop, VDD / VSS
      - 1.63% / 1.35%
-     - 1.78% / 1.80%
+     - 1.83% / 1.47%
    * - worst slew at SS
      - 302.8 ps
-     - 283.4 ps
+     - 309.5 ps
    * - wire length
      - 1.087 M um
-     - 1.124 M um
+     - 1.207 M um
    * - longest scan chain
      - 668
      - 645
 
 The macro power in the figures is the specification's, scaled by
-1,200/1,100 (2.18 mW a RAM, 1.31 mW a register file), so 120.3 mW of the
-157.9 mW is the macros' estimate.
+1,200/1,100 (2.18 mW a RAM, 1.31 mW a register file), so 120.2 mW of the
+159.2 mW is the macros' estimate. The wire grew by 11%. In this placement
+the address unit and part of the host port sit in the west beside the
+descriptor macro, far from the host port's FIFO macros at the east edge,
+and the wires between them cross the die.
 
-The margins that were thinnest in 1.1 moved little with the new tree.
-clk_core skew at SS is 1.5 ps better (56.2 ps, 3.8 ps left), but TT and FF
-are worse by 10.7 and 13.8 ps, still well inside 60 ps. Hold at FF is
-+7.3 ps in functional mode (1.5 ps better) and +5.5 ps in shift mode
-(0.3 ps worse), on the clk_emu to clk_core transfer request_q to
-ingress_q, which shift mode times at one edge with a single clock. The
-hold repair still aims at zero, so the tree alone does not buy margin
-there.
+The margins that were thinnest in 1.1 moved as follows. Hold at FF is
++8.4 ps in both modes, 2.6 ps better than 1.1's +5.8 ps. clk_core skew at
+SS is 58.8 ps, 1.1 ps worse than 1.1's 57.7 ps and 1.2 ps from the limit,
+with 12 ps more insertion. The new tree won back hold but not skew, and the
+skew at SS is now the thinnest margin of the grade.
 
 Own checks on the grade's layout (``make grade-checks``), with sign-off's
 parasitics: every one passes.
 
 .. code-block:: text
 
-   CHECK scan_shift_errors 0 0 PASS                 (16 chains, 637 to 645 flops)
-   CHECK slvt_share_pct 7.82 32 PASS
-   CHECK hold_buffer_area_pct 3.85 7 PASS
-   CHECK clock_skew_clk_core_SS_ps 56.2 60 PASS
-   CHECK clock_insertion_clk_core_SS_ps 323.4 380 PASS
-   CHECK clock_insertion_clk_emu_SS_ps 310.7 380 PASS
-   CHECK idle_power_ratio_pct 6.18 15 PASS
+   CHECK scan_shift_errors 0 0 PASS
+   CHECK slvt_share_pct 8.34 32 PASS
+   CHECK hold_buffer_area_pct 3.40 7 PASS
+   CHECK clock_insertion_clk_core_SS_ps 335.2 380 PASS
+   CHECK clock_skew_clk_core_SS_ps 58.8 60 PASS
+   CHECK clock_insertion_clk_emu_SS_ps 328.8 380 PASS
+   CHECK idle_power_ratio_pct 5.96 15 PASS
    CHECK backdoor_accesses_outside_slots_full_load 0 0 PASS
    CHECK backdoor_slots_lost_full_load 0 0 PASS
    check: pass  scan: longest chain 645 flops, 0.1% over the mean of 644.5 (limit 10%)
-   check: all passed                                 (floorplan, placement and final layout)
+   check: all passed                  (floorplan, placement and final layout)
 
 Not run or not checked
 ----------------------

@@ -313,11 +313,27 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - not read
      - not read
      - not read
-   * - 15_grade, stitch mended, record run
-     - sign-off, SIGNOFF FAIL on one gate-level run (a fault of the testbench's model, in signoff/pending); every own check passes
+   * - 15_grade, second layout, every bound at 833 ps, stitch mended
+     - sign-off, SIGNOFF FAIL on one gate-level run (a fault of the testbench's model, then listed in signoff/pending); every own check passes
      - +27.1 ps func SS
      - 0
      - +5.5 ps shift FF, +7.3 ps func FF
      - not read
      - 0 after routing, 0 final (deck: 0)
      - 33,326 (cells 9,215 without fill and taps)
+   * - 15_grade, third layout, bounds not tied to the period at 909 ps
+     - clock ECO round
+     - -54.6 ps func SS (-35.4 ps after routing)
+     - -59.3 ps
+     - +8.5 ps
+     - not read
+     - 49 after routing, 30 after the clock round
+     - not read
+   * - 15_grade, fourth layout, setup repair in the clock round, record run
+     - sign-off, SIGNOFF OPEN (28 passed, the listed gate-level run open); every own check passes
+     - +41.3 ps func SS
+     - 0
+     - +8.4 ps func and shift FF
+     - not read
+     - 49 after routing, 0 final (deck: 0)
+     - 33,534 (cells 9,424 without fill and taps)
