@@ -427,7 +427,9 @@ What else the chip sees change:
   at SS (host_rsp_ready), output setup at least +310.9 ps at SS
   (emu_rsp_rdata[72]) and output hold +53.9 ps at FF (host_rsp_data[26]).
 * the hand-off views of ``make grade-handoff`` in ``build/bae_1200/handoff``.
-  HANDOFF
+  Every read-back passed, each failed on its damaged view, the models of
+  the grade agree with flat timing within 4.8, 4.8 and 3.4 ps at SS, TT
+  and FF, and its ``bae.lef`` equals 1.0's byte for byte.
 * one open sign-off item, a gate-level testbench run that fails on a fault
   of the testbench's own model (``signoff/pending``). The grade is
   therefore not signed off, although every other check passes.

@@ -302,6 +302,64 @@ parasitics: every one passes.
    check: pass  scan: longest chain 645 flops, 0.1% over the mean of 644.5 (limit 10%)
    check: all passed                  (floorplan, placement and final layout)
 
+Hand-off
+--------
+
+``make grade-handoff`` built 1.0's views and the grade's in the build
+folder of the fourth layout (45 minutes), read back the grade's and saw
+each read-back fail on its damaged view. Every read-back passed, the timing
+models came within 4.8, 4.8 and 3.4 ps of flat timing on the 18 ports at
+SS, TT and FF, and the grade's abstract equals 1.0's, so the outline, pins
+and pin order are those of 1.0 and 1.1:
+
+.. code-block:: text
+
+   CHECK model_port_error_SS_ps 4.8 10 PASS
+   CHECK model_port_error_TT_ps 4.8 10 PASS
+   CHECK model_port_error_FF_ps 3.4 10 PASS
+   selftest: model comparison failed on its faulty input, as it must
+   cmp build/bae/handoff/bae.lef build/bae_1200/handoff/bae.lef
+   grade-handoff: the abstract of the grade equals that of release 1.0
+
+The views are the GDS, the abstract, Liberty at SS, TT and FF (one corner
+per session), the netlists with and without supplies, SPEF per corner and
+the SDC of both modes at each corner at the grade's clocks. The hand-off
+was not run again on the build of the clean checkout, whose layout is the
+same byte for byte.
+
+Clean checkout
+--------------
+
+``make signoff`` ran from a clean clone of 37d1f14 into an empty build
+folder, on 8 threads. The clone was brought forward twice while 1.0 and 1.1
+were being built and signed off, to 10851e3 and then to 115592b, before the
+grade's stages began. The commits in between change the grade's constraint
+script, its clock round, the clock round's make variable (which leaves 1.0's
+stage inputs as they were), runs/signoff.csv and documents, and no input of
+1.0's or 1.1's stages. The run took 3 hours and 7 minutes (11,232 s).
+
+* Release 1.0: ``SIGNOFF PASS`` with the release bars (29 passed, record 30
+  of 30), and every own check and all seven self-tests passed. The final DEF
+  and netlist are those of run 14 byte for byte.
+* Release 1.1: ``SIGNOFF PASS`` with the release bars (30 passed, record 30
+  of 30), every own check passed and ``eco1-equiv`` proved the ECO netlist
+  equal to the patched RTL. The final DEF and netlist are those of run 14
+  byte for byte.
+* Release 1.2: rebuilt from synthesis, with a final DEF and netlist equal
+  byte for byte to those of the fourth layout above. With the release bars
+  the verdict is ``SIGNOFF FAIL``: 29 passed, record 30 of 30, and gatesim
+  failed on the listed testbench item, which the release bars count as a
+  failure. Every own check of ``make grade-checks`` passed with the figures
+  above, and ``grade-equiv`` proved the netlist equal to the RTL it was
+  built from.
+
+``make signoff`` therefore exits with an error, on the grade's open item
+alone. It runs the three sign-offs one after the other. Once in this work
+two sign-off runs overlapped in two build folders (a record run of the
+grade beside a release-bars run of 1.0), and the memory in use reached
+37.3 GB of the machine's 47 GB, against about 22 GB for one run alone
+(run 14).
+
 Not run or not checked
 ----------------------
 
