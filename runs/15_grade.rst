@@ -360,13 +360,17 @@ grade beside a release-bars run of 1.0), and the memory in use reached
 37.3 GB of the machine's 47 GB, against about 22 GB for one run alone
 (run 14).
 
+A pre-run of ``.ci/run`` on a clean clone of 623126b with an empty HOME
+passed in 20 minutes (1,203 s), the grade's function checks included. The
+commits after it change documents only.
+
 Not run or not checked
 ----------------------
 
-The tree of the grade was built by the same scripts and settings as 1.1's,
-and no setting was tried for the grade alone. Any such setting would change
-the inputs of release 1.0's stages as well, so the thinnest margins above
-stand as the tree gave them.
+The grade's tree was built by the same scripts and settings as 1.1's. Its
+only step of its own is the setup repair after the clock round, and no
+setting of the tree was tried for the skew, which stands 1.2 ps from its
+limit at SS.
 
 The testbench's fix was tried only on a scratch copy of the model, outside
 the repository, because the testbench is locked for this release. The RTL
@@ -379,7 +383,7 @@ RTL runs start from zero and its gate-level runs carry no assertions, so
 none of its checks sees this. It is a weakness of the assertions, not of
 the tile.
 
-The scan-input bound (G1) leaves the grade +27.1 ps of functional setup on
-scan_in[14]. A layout whose shift round keeps one more hold cell there would
-miss it, and the fallback would be a fixed bound on those inputs that is
-not a period.
+The gate-level run that fails is run by sign-off only from its four
+starts. The testbench's fault was found in that run and the RTL probe, and
+other tests that cut two bursts on one word with resets could meet it too;
+no search for them was made.
