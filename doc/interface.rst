@@ -561,3 +561,42 @@ has taken it. After that it takes request beats and discards them until one
 arrives with host_req_command high, which starts the next command. A host
 that was inside a command when it saw host_rsp_reset drops that command and
 starts again with a command beat.
+
+Writes cut by a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A write is cut when a reset that reaches it falls before the write is sure
+to take effect: a design write taken in the 16 clk_emu cycles before
+rst_emu_n or rst_core_n falls, and each word of a backdoor write burst whose
+status beat the host has not received when rst_host_n or rst_core_n falls.
+A cut write may or may not reach its word, each word on its own, and a write
+that is not cut takes effect. A word holds the value of the last write to it
+that took effect, or the value that it held before its first write when none
+did. So after any sequence of writes to one word, the word holds the value
+of its last write that was not cut or of any cut write after that one; when
+every write was cut, it holds its value from before the first of them or the
+value of any of them. This holds for any number of cut writes and resets: two
+bursts that one reset or two resets cut before either reaches a word leave
+that word with its earlier value, the first burst's or the second's. A read
+returns the word as it stands, and the word keeps that value until a later
+write takes effect.
+
+.. list-table:: Word after writes cut by a reset (v0: its value before them)
+   :header-rows: 1
+
+   * - writes to the word, in order
+     - the word holds, and a read returns, one of
+   * - A, cut
+     - v0, A
+   * - A, not cut
+     - A
+   * - A not cut, then B cut
+     - A, B
+   * - A cut, then B not cut
+     - B
+   * - A and B, cut by one reset
+     - v0, A, B
+   * - A cut by one reset, then B cut by a later reset, with no read between
+     - v0, A, B
+   * - A cut, then a read that returns X, then B cut
+     - X, B
