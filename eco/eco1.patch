@@ -257,10 +257,10 @@ index b68055b..85f0c02 100644
 +
  endmodule
 diff --git a/tb/bae_emu_agent.sv b/tb/bae_emu_agent.sv
-index 20404d5..748d76c 100644
+index 042eb91..a35d060 100644
 --- a/tb/bae_emu_agent.sv
 +++ b/tb/bae_emu_agent.sv
-@@ -72,7 +72,9 @@ module bae_emu_agent (
+@@ -73,7 +73,9 @@ module bae_emu_agent (
    longint first_ready_cycle = 0;
    longint first_take_cycle = 0;
    bit first_take_open = 1'b0;
@@ -271,7 +271,7 @@ index 20404d5..748d76c 100644
    longint latency_takes [$];
  
    // Reset tracking
-@@ -174,8 +176,8 @@ module bae_emu_agent (
+@@ -175,8 +177,8 @@ module bae_emu_agent (
        first_take_open = 1'b0;
      end
      if (!model.in_range(request.memory, request.index)) begin
@@ -282,15 +282,15 @@ index 20404d5..748d76c 100644
      end
      if (trace)
        $display("%t trace design %s memory %0d index %0d data %h", $realtime, request.write ? "write" : "read",
-@@ -229,7 +231,6 @@ module bae_emu_agent (
-                               recent_writes[w].after);
+@@ -228,7 +230,6 @@ module bae_emu_agent (
+     end
      recent_writes.delete();
      latency_takes.delete();
 -    if (cycle - last_range_cycle <= UNCERTAIN_CYCLES) model.set_error(ERROR_DESIGN_RANGE, 1'b1);
      foreach (outstanding[r])
        if (outstanding[r].taken + READ_LATENCY >= cycle) outstanding[r].maybe = 1'b1;
    endfunction
-@@ -302,6 +303,10 @@ module bae_emu_agent (
+@@ -301,6 +302,10 @@ module bae_emu_agent (
      logic emu_low;
      logic ready_now;
      bit in_reset_window;
@@ -301,7 +301,7 @@ index 20404d5..748d76c 100644
      cycle++;
      core_low = (rst_core_n !== 1'b1);
      emu_low = (rst_emu_n !== 1'b1);
-@@ -361,6 +366,20 @@ module bae_emu_agent (
+@@ -360,6 +365,20 @@ module bae_emu_agent (
      drive(ready_now === 1'b1);
    end
  
@@ -323,7 +323,7 @@ index 20404d5..748d76c 100644
  
    task automatic drive(bit taken_or_free);
 diff --git a/tb/bae_model.sv b/tb/bae_model.sv
-index 11f3a72..aca1f5f 100644
+index 2c53d6b..2ab80ca 100644
 --- a/tb/bae_model.sv
 +++ b/tb/bae_model.sv
 @@ -19,6 +19,10 @@ package bae_model_pkg;
@@ -337,9 +337,9 @@ index 11f3a72..aca1f5f 100644
  
    localparam logic [1:0] KIND_READ = 2'd0;
    localparam logic [1:0] KIND_WRITE = 2'd1;
-@@ -61,6 +65,17 @@ package bae_model_pkg;
-     int offset;
-   } location_t;
+@@ -67,6 +71,17 @@ package bae_model_pkg;
+     logic [127:0] known;
+   } candidate_t;
  
 +  typedef struct {
 +    realtime taken;
@@ -355,7 +355,7 @@ index 11f3a72..aca1f5f 100644
    // Who may touch a memory's words in random traffic
    typedef enum int {OWNER_DESIGN, OWNER_HOST, OWNER_SPLIT} owner_t;
  
-@@ -358,9 +373,128 @@ package bae_model_pkg;
+@@ -456,9 +471,128 @@ package bae_model_pkg;
        error_maybe &= ~mask;
      endfunction
  
@@ -623,10 +623,10 @@ index ff83bef..2da3041 100644
        endcase
        results[call.id] = call;
 diff --git a/tb/bae_tb.sv b/tb/bae_tb.sv
-index 698809f..3a37550 100644
+index fcd934c..8b2fdff 100644
 --- a/tb/bae_tb.sv
 +++ b/tb/bae_tb.sv
-@@ -516,6 +516,8 @@ module bae_tb;
+@@ -528,6 +528,8 @@ module bae_tb;
      if (value !== '0) fail($sformatf("DESC_COMMAND resets to %h", value));
      u_ring.read_register(REG_ERROR, value);
      if (value !== '0) fail($sformatf("ERROR resets to %h", value));
@@ -635,7 +635,7 @@ index 698809f..3a37550 100644
    endtask
  
    task automatic run_for(realtime length);
-@@ -895,6 +897,250 @@ module bae_tb;
+@@ -907,6 +909,250 @@ module bae_tb;
      end
    endtask
  
@@ -886,7 +886,7 @@ index 698809f..3a37550 100644
    task automatic test_workload();
      int widths [3] = '{8, 32, 128};
      int counts [3] = '{1024, 1024, 512};
-@@ -985,6 +1231,9 @@ module bae_tb;
+@@ -997,6 +1243,9 @@ module bae_tb;
          int p;
          u_ring.read_register(REG_CONFIG, value);
          if (value !== {16'd0, 8'd8, 8'(model.slices)}) fail($sformatf("CONFIG reads %h", value));
@@ -896,7 +896,7 @@ index 698809f..3a37550 100644
          p = $urandom_range(model.plan.size() - 1);
          u_ring.read_descriptor(model.plan[p].memory, descriptor);
          if (descriptor !== model.descriptors[model.plan[p].memory])
-@@ -1292,7 +1541,7 @@ module bae_tb;
+@@ -1304,7 +1553,7 @@ module bae_tb;
      u_ring.write_register(REG_DESC_DATA_LOW, 32'h1234_5678);
      u_ring.write_register(REG_DESC_DATA_HIGH, 32'h9ABC_DEF0);
      for (int k = 0; k < 7; k++) begin
@@ -905,7 +905,7 @@ index 698809f..3a37550 100644
        u_ring.read_register(addresses[k], value);
        u_ring.write_register(addresses[k], 32'hFFFF_FFFF);
      end
-@@ -1307,6 +1556,26 @@ module bae_tb;
+@@ -1319,6 +1568,26 @@ module bae_tb;
      if (value !== 32'h9ABC_DEF0) fail($sformatf("DESC_DATA_HIGH reads %h", value));
      check_errors("after unmapped addresses");
  
@@ -932,7 +932,7 @@ index 698809f..3a37550 100644
      // Sticky bits clear only where a one is written
      u_emu.push(1'b0, 1, 64);
      void'(u_host.read_burst(2, 8, 1));
-@@ -1414,6 +1683,7 @@ module bae_tb;
+@@ -1426,6 +1695,7 @@ module bae_tb;
  
      // Reset start swept over the core cycles of a design access
      design_sweep(RESET_EMU, 1, 120);
@@ -940,7 +940,7 @@ index 698809f..3a37550 100644
      check_storage("after emulation resets");
      check_errors("after emulation resets");
    endtask
-@@ -1438,6 +1708,7 @@ module bae_tb;
+@@ -1450,6 +1720,7 @@ module bae_tb;
      run_for(200ns);
      quiesce();
      resync();
@@ -948,7 +948,7 @@ index 698809f..3a37550 100644
      check_storage("after a core reset in design writes");
  
      // A core reset in a host write burst whose data beats look like commands; the held beat must be discarded
-@@ -1544,6 +1815,7 @@ module bae_tb;
+@@ -1560,6 +1831,7 @@ module bae_tb;
  
      // Reset start swept over the host cycles of a data beat
      backdoor_sweep(RESET_HOST, 7, 16, 2.5);
@@ -956,7 +956,7 @@ index 698809f..3a37550 100644
      check_storage("after host resets");
      check_errors("after host resets");
    endtask
-@@ -1632,6 +1904,7 @@ module bae_tb;
+@@ -1673,6 +1945,7 @@ module bae_tb;
      if (u_ring.own_answered != answered_before + 1)
        fail($sformatf("%0d responses to a cut request and a whole one", u_ring.own_answered - answered_before));
  

@@ -37,13 +37,14 @@ module bae_emu_agent (
     bit maybe;
     bit either;
     bit loose;
+    int ticket;
   } read_t;
 
   typedef struct {
     longint taken;
     int memory;
     longint index;
-    logic [127:0] prior;
+    int ticket;
     logic [127:0] after;
   } write_t;
 
@@ -188,15 +189,10 @@ module bae_emu_agent (
       record.memory = request.memory;
       record.index = request.index;
       record.after = request.data;
-      if (reset_near()) begin
-        logic [127:0] known_bits;
-        model.peek(request.memory, request.index, record.prior, known_bits);
-        model.uncertain_write(record.memory, record.index, record.prior, record.after);
-      end else begin
-        record.prior = model.write_word(request.memory, request.index, request.data);
-      end
+      record.ticket = model.queue_write(request.memory, request.index, request.data);
+      if (reset_near()) model.cut_write(record.ticket, record.memory, record.index, record.after);
       recent_writes.push_back(record);
-      if (recent_writes.size() > WRITE_HISTORY) void'(recent_writes.pop_front());
+      if (recent_writes.size() > WRITE_HISTORY) model.retire(recent_writes.pop_front().ticket);
     end else begin
       read_t read;
       reads_accepted++;
@@ -204,6 +200,7 @@ module bae_emu_agent (
       read.memory = request.memory;
       read.index = request.index;
       model.peek(request.memory, request.index, read.expected, read.known_bits);
+      read.ticket = model.take_read(request.memory, request.index);
       read.maybe = reset_near();
       if (!read.maybe) latency_takes.push_back(cycle);
       read.either = 1'b0;
@@ -223,10 +220,12 @@ module bae_emu_agent (
   // A reset reaching the port falls at this edge
   function automatic void reset_falls();
     resets_seen++;
-    foreach (recent_writes[w])
+    foreach (recent_writes[w]) begin
       if (recent_writes[w].taken >= cycle - UNCERTAIN_CYCLES)
-        model.uncertain_write(recent_writes[w].memory, recent_writes[w].index, recent_writes[w].prior,
-                              recent_writes[w].after);
+        model.cut_write(recent_writes[w].ticket, recent_writes[w].memory, recent_writes[w].index,
+                        recent_writes[w].after);
+      model.retire(recent_writes[w].ticket);
+    end
     recent_writes.delete();
     latency_takes.delete();
     if (cycle - last_range_cycle <= UNCERTAIN_CYCLES) model.set_error(ERROR_DESIGN_RANGE, 1'b1);
@@ -274,7 +273,7 @@ module bae_emu_agent (
             fail($sformatf("read of memory %0d index %0d returned %h, with bits above the width", read.memory,
                            read.index, data));
         end else if (!model.word_matches(read.memory, read.index, data, read.expected, read.known_bits,
-                                         read.either && now_known === '1, now_value))
+                                         read.either && now_known === '1, now_value, read.ticket))
           fail($sformatf("read of memory %0d index %0d taken at cycle %0d returned %h, expected %h (known %h)",
                          read.memory, read.index, read.taken, data, read.expected, read.known_bits));
       end

@@ -38,7 +38,8 @@ module bae_host_agent (
     bit writes;
     logic [127:0] expected [$];
     logic [127:0] known_bits [$];
-    logic [127:0] prior [$];
+    int ticket [$];
+    int read_ticket [$];
     logic [127:0] after [$];
     bit in_range [$];
     int beats_received;
@@ -155,11 +156,11 @@ module bae_host_agent (
       longint index;
       index = start + j;
       if (model.in_range(memory, index)) begin
-        commands[id].prior.push_back(model.write_word(memory, index, words[j]));
+        commands[id].ticket.push_back(model.queue_write(memory, index, words[j]));
         commands[id].in_range.push_back(1'b1);
         model.host_pending[model.word_key(memory, index)]++;
       end else begin
-        commands[id].prior.push_back('0);
+        commands[id].ticket.push_back(0);
         commands[id].in_range.push_back(1'b0);
         commands[id].code = STATUS_RANGE;
       end
@@ -196,6 +197,7 @@ module bae_host_agent (
       model.peek(memory, start + j, value, known_bits);
       commands[id].expected.push_back(value);
       commands[id].known_bits.push_back(known_bits);
+      commands[id].read_ticket.push_back(model.take_read(memory, start + j));
       if (!model.in_range(memory, start + j)) commands[id].code = STATUS_RANGE;
     end
     if (commands[id].code == STATUS_RANGE) model.set_error(ERROR_HOST_RANGE);
@@ -258,8 +260,8 @@ module bae_host_agent (
         model.host_pending[key]--;
         if (model.host_pending[key] <= 0) model.host_pending.delete(key);
       end
-      if (uncertain)
-        model.uncertain_write(commands[id].memory, index, commands[id].prior[j], commands[id].after[j]);
+      if (uncertain) model.cut_write(commands[id].ticket[j], commands[id].memory, index, commands[id].after[j]);
+      model.retire(commands[id].ticket[j]);
     end
   endfunction
 
@@ -295,7 +297,7 @@ module bae_host_agent (
         word = model.unpack_word(commands[id].width, data, slot);
         commands[id].received.push_back(word);
         if (!model.word_matches(commands[id].memory, commands[id].start + j, word, commands[id].expected[j],
-                           commands[id].known_bits[j]))
+                           commands[id].known_bits[j], 1'b0, '0, commands[id].read_ticket[j]))
           fail($sformatf("read of memory %0d index %0d returned %h, expected %h (known %h)", commands[id].memory,
                          commands[id].start + j, word, commands[id].expected[j], commands[id].known_bits[j]));
       end

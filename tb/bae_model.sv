@@ -61,6 +61,12 @@ package bae_model_pkg;
     int offset;
   } location_t;
 
+  // One value that a word may hold: the bits of value that known marks must match, the others may be anything
+  typedef struct {
+    logic [127:0] value;
+    logic [127:0] known;
+  } candidate_t;
+
   // Who may touch a memory's words in random traffic
   typedef enum int {OWNER_DESIGN, OWNER_HOST, OWNER_SPLIT} owner_t;
 
@@ -129,7 +135,12 @@ package bae_model_pkg;
     bit described [ENTRIES];
 
     // Words whose value is one of a set after a reset cut their write short
-    logic [127:0] candidates [longint][$];
+    candidate_t candidates [longint][$];
+
+    // The values that a queued or recent write's word may hold before it, under a ticket of the write, and the
+    // values that a word could hold when a read of it was taken, under a ticket of the read
+    candidate_t saved [int][$];
+    int next_ticket = 1;
 
     // Sticky error bits: expected value and bits that may or may not be set
     logic [4:0] error_bits = '0;
@@ -285,16 +296,94 @@ package bae_model_pkg;
       return prior;
     endfunction
 
-    // A write that may or may not have taken effect
+    // Every value that the word may hold now: its candidates, or its stored value on the bits the model knows
+    function void possible(int memory, longint index, ref candidate_t values [$]);
+      candidate_t value;
+      logic [127:0] mask;
+      values.delete();
+      if (!in_range(memory, index)) return;
+      if (candidates.exists(word_key(memory, index))) begin
+        values = candidates[word_key(memory, index)];
+        return;
+      end
+      mask = width_mask(width(memory));
+      peek(memory, index, value.value, value.known);
+      value.value &= mask;
+      value.known &= mask;
+      values.push_back(value);
+    endfunction
+
+    // Adds a candidate, unless one already covers it
+    function void add_candidate(longint key, candidate_t value);
+      foreach (candidates[key][c])
+        if (((candidates[key][c].value ^ value.value) & candidates[key][c].known) === '0 &&
+            (value.known & candidates[key][c].known) === candidates[key][c].known) return;
+      candidates[key].push_back(value);
+    endfunction
+
+    // A write queued or taken now, which later completes or is cut by a reset. The word takes the new value for
+    // what follows, and the ticket keeps every value that it may hold before the write, for a cut.
+    function int queue_write(int memory, longint index, logic [127:0] data);
+      int ticket;
+      candidate_t values [$];
+      ticket = next_ticket++;
+      possible(memory, index, values);
+      saved[ticket] = values;
+      void'(write_word(memory, index, data));
+      return ticket;
+    endfunction
+
+    // The write of the ticket took effect, or can no longer be cut
+    function void retire(int ticket);
+      saved.delete(ticket);
+    endfunction
+
+    // The write of the ticket may or may not have reached its word; the ticket stays until retired. A word that
+    // this reset already made uncertain, through an earlier write queued ahead of this one, keeps its candidates
+    // and adds the new value. Any other word may hold what it could hold before the write, or the new value.
+    function void cut_write(int ticket, int memory, longint index, logic [127:0] after);
+      longint key;
+      candidate_t value;
+      if (!in_range(memory, index)) return;
+      key = word_key(memory, index);
+      if (!candidates.exists(key)) begin
+        if (saved.exists(ticket)) candidates[key] = saved[ticket];
+        else candidates[key] = {};
+      end
+      value.value = after & width_mask(width(memory));
+      value.known = width_mask(width(memory));
+      add_candidate(key, value);
+      poke(memory, index, after, 1'b0);
+    endfunction
+
+    // A write that may or may not have taken effect, from a word whose value the caller knows
     function void uncertain_write(int memory, longint index, logic [127:0] prior, logic [127:0] after);
       longint key;
       logic [127:0] mask;
+      candidate_t value;
       if (!in_range(memory, index)) return;
       mask = width_mask(width(memory));
       key = word_key(memory, index);
-      if (!candidates.exists(key)) candidates[key].push_back(prior & mask);
-      candidates[key].push_back(after & mask);
+      value.known = mask;
+      if (!candidates.exists(key)) begin
+        value.value = prior & mask;
+        candidates[key] = {};
+        candidates[key].push_back(value);
+      end
+      value.value = after & mask;
+      add_candidate(key, value);
       poke(memory, index, after, 1'b0);
+    endfunction
+
+    // A read taken now: the values that its word may hold, kept under a ticket when the word is uncertain, else 0
+    function int take_read(int memory, longint index);
+      int ticket;
+      candidate_t values [$];
+      if (!uncertain(memory, index)) return 0;
+      ticket = next_ticket++;
+      possible(memory, index, values);
+      saved[ticket] = values;
+      return ticket;
     endfunction
 
     // The word is now what was read back
@@ -307,20 +396,29 @@ package bae_model_pkg;
       return candidates.exists(word_key(memory, index));
     endfunction
 
-    // Checks a read word against the model; alternative is a second value that is also accepted
+    function bit among(logic [127:0] data, candidate_t values [$], logic [127:0] mask);
+      foreach (values[c]) if (((data ^ values[c].value) & values[c].known & mask) === '0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Checks a read word against the model; alternative is a second value that is also accepted. A read taken
+    // while its word was uncertain (read_ticket from take_read) accepts the candidates of that moment, and a word
+    // that is uncertain now accepts its present candidates; any other word must match the expected bits.
     function bit word_matches(int memory, longint index, logic [127:0] data, logic [127:0] expected,
-                         logic [127:0] known_bits, bit has_alternative = 1'b0, logic [127:0] alternative = '0);
+                         logic [127:0] known_bits, bit has_alternative = 1'b0, logic [127:0] alternative = '0,
+                         int read_ticket = 0);
       longint key;
       logic [127:0] mask;
+      bit taken_uncertain;
       if (!in_range(memory, index)) return data === '0;
       mask = width_mask(width(memory));
       if ((data & ~mask) !== '0) return 1'b0;
       if (has_alternative && data === (alternative & mask)) return 1'b1;
       key = word_key(memory, index);
-      if (candidates.exists(key)) begin
-        for (int c = 0; c < candidates[key].size(); c++) if (data === candidates[key][c]) return 1'b1;
-        return 1'b0;
-      end
+      taken_uncertain = read_ticket != 0 && saved.exists(read_ticket);
+      if (taken_uncertain && among(data, saved[read_ticket], mask)) return 1'b1;
+      if (candidates.exists(key)) return among(data, candidates[key], mask);
+      if (taken_uncertain) return 1'b0;
       return ((data ^ expected) & known_bits & mask) === '0;
     endfunction
 

@@ -226,6 +226,18 @@ module bae_tb;
   realtime host_minimum = 40ns;
   realtime ring_minimum = 80ns;
 
+  // The design port's assertions in the RTL judge the tile once its reset has acted. From a random start the
+  // port's registers, and the reset synchronizer's plain stages, can show a known phase with the reset released
+  // until the reset reaches the logic. So every assertion is held off until rst_core_n or rst_emu_n, which both
+  // reset that port, has been applied once: from the fourth rising clk_core edge after the pin falls, when the
+  // port is in reset (Resets), the assertions are on and stay on.
+  initial begin : assertions_after_reset
+    $assertoff;
+    wait (rst_core_n === 1'b0 || rst_emu_n === 1'b0);
+    repeat (4) @(posedge clk_core);
+    $asserton;
+  end
+
   bit trace = 1'b0;
   initial trace = $test$plusargs("trace");
   always @(rst_core_n or rst_emu_n or rst_host_n or rst_ring_n)
@@ -1542,10 +1554,39 @@ module bae_tb;
     quiesce();
     resync();
 
+    // Two write bursts on one word, each cut by rst_host_n before it reaches the word, then a read: the word may
+    // hold its value from before the first burst or either burst's value (Resets, Writes cut by a reset)
+    two_cut_bursts(40, 255);
+
     // Reset start swept over the host cycles of a data beat
     backdoor_sweep(RESET_HOST, 7, 16, 2.5);
     check_storage("after host resets");
     check_errors("after host resets");
+  endtask
+
+  task automatic two_cut_bursts(int memory, longint index);
+    logic [127:0] prior_word;
+    logic [127:0] prior_known;
+    logic [127:0] words [$];
+    int id;
+    int read_id;
+    model.peek(memory, index, prior_word, prior_known);
+    for (int cut = 0; cut < 2; cut++) begin
+      words.delete();
+      for (longint i = 0; i <= index; i++) words.push_back(random_word());
+      id = u_host.write_burst(memory, 0, words);
+      run_for(200ns);
+      minimum_resets(RESET_HOST);
+      recover(RESET_HOST);
+      if (!u_host.commands[id].aborted) fail("write burst survived the host reset");
+    end
+    read_id = u_host.read_burst(memory, index, 1);
+    host_command(read_id);
+    if (u_host.commands[read_id].received.size() != 1)
+      fail($sformatf("read of memory %0d index %0d after two cut bursts returned no word", memory, index));
+    else if (u_host.commands[read_id].received[0] !== prior_word)
+      $display("%t note: memory %0d index %0d was reached by a cut burst", $realtime, memory, index);
+    resync();
   endtask
 
   task automatic test_reset_ring();
