@@ -260,6 +260,20 @@ grade-signoff: $(ECO) grade grade-power-sources
 	status=0; signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) grade-checks || status=1; $(MAKE) grade-equiv || status=1; exit $$status
 
+# Bench runs beside sign-off's twelve (scripts/bench_runs.py, tests/README.rst): the fixed runs of every
+# seed that failed in the seed search of run record 16, the model's unit test with its damaged copies,
+# and the search itself, for 1.0 at 909 ps and the ECO's sources at 909 ps (1.1) and 833 ps (1.2)
+.PHONY: bench-seeds model-test bench-search
+bench-seeds: $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/design.json
+	python3 scripts/bench_runs.py --list tests/bench/seeds.txt --build build/bench_seeds --jobs $(THREADS)
+
+model-test:
+	python3 scripts/bench_runs.py --model --build build/model_test
+
+bench-search: $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/design.json
+	@mkdir -p build/bench_search
+	python3 scripts/bench_runs.py --search --build build/bench_search --jobs $(THREADS) --out build/bench_search/results.csv
+
 # Checks
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	$(call check_floorplan,$(BUILD)/2_floorplan.odb,floorplan)
@@ -300,7 +314,8 @@ gate-selftest:
 		else echo "gate-selftest: the gate failed as it must"; fi
 
 # The landing check
-test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function grade-function
+test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function grade-function \
+	model-test bench-seeds
 
 # Worst setup path of the function beside the worst of all, at each corner, on
 # sign-off's parasitics of the layout (PATHS_DEF) in OpenROAD
