@@ -190,6 +190,17 @@ module model_tb;
     model.retire(b);
     expect_set("design write near a reset, then one cut", '{v0, v1, v2}, '{v3, never});
 
+    // Two words cut by one reset with the same value: each word keeps candidates of its own
+    fresh();
+    void'(model.write_word(MEMORY, INDEX + 1, v2));
+    a = model.queue_write(MEMORY, INDEX + 1, v1);
+    b = model.queue_write(MEMORY, INDEX, v1);
+    model.cut_write(a, MEMORY, INDEX + 1, v1);
+    model.cut_write(b, MEMORY, INDEX, v1);
+    model.retire(a);
+    model.retire(b);
+    expect_set("two words cut with one value", '{v0, v1}, '{v2, never});
+
     if (errors == 0) $display("MODEL PASS: %0d cases", cases);
     else $display("MODEL FAIL: %0d errors in %0d cases", errors, cases);
     $finish;
