@@ -365,7 +365,9 @@ What the chip sees change:
 * the margins: hold at FF is +5.8 ps in both modes (+7.5 ps in 1.0), and
   clk_core skew at SS is 57.7 ps (51.7 ps).
 * power: the 62 new flip-flops on the ring node's clk_core side run on the
-  ungated clock, so idle standard-cell power is 5.65% of full load (5.28%).
+  ungated clock, so idle standard-cell power is 5.65% of full load (5.28%)
+  in run 15; in run 16, with other random traffic in the workload run of
+  the mended testbench, 5.67% (5.33%).
 
 Release 1.2, the 1,200 MHz grade
 --------------------------------
@@ -414,7 +416,8 @@ What else the chip sees change:
 
 * power: 159.2 mW at TT under the workload's full load, of which 120.2 mW
   is the macros' estimate at the scaled figures of the specification, and
-  idle standard-cell power is 5.96% of full load. The static drop is 1.83%
+  idle standard-cell power is 6.03% of full load (run 16; 5.96% in run 15,
+  with other random traffic in the workload run). The static drop is 1.83%
   on VDD and 1.47% on VSS.
 * the scan chains: 16 chains of 637 to 645 flip-flops, so a pattern
   shifts 645 cycles.
@@ -430,9 +433,11 @@ What else the chip sees change:
   Every read-back passed, each failed on its damaged view, the models of
   the grade agree with flat timing within 4.8, 4.8 and 3.4 ps at SS, TT
   and FF, and its ``bae.lef`` equals 1.0's byte for byte.
-* one open sign-off item, a gate-level testbench run that fails on a fault
-  of the testbench's own model (``signoff/pending``). The grade is
-  therefore not signed off, although every other check passes.
+* its sign-off: ``SIGNOFF PASS`` with the release bars (run
+  16_bench_model). The one item that had stayed open, a gate-level
+  testbench run that failed on a fault of the testbench's own model,
+  closed when the model was mended; the layout, its views and every figure
+  above are unchanged.
 
 Estimates
 ---------

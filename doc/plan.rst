@@ -956,6 +956,12 @@ gate-selftest`` does the same for the routing gate.
    * - ``gate``
      - router markers, setup and hold slack and unrouted nets of the routed layout, less what ``signoff/pending`` lists
      - 0
+   * - ``model-test``
+     - the testbench's model alone (``tests/unit/model_tb.sv``) against the interface specification's table of writes cut by a reset, then two damaged copies of the model
+     - every case as the table says, each damaged copy failing
+   * - ``bench-seeds``
+     - the bench runs of ``tests/bench/seeds.txt`` in Verilator, from zero and random starts: every run that the seed search of run 16_bench_model found failing on the earlier testbench
+     - every run passing
 
 The clock check takes out the OCV derates, because its limits hold for the
 tree itself. The scan shift runs without delays, so it proves the chains'
@@ -1056,3 +1062,13 @@ eco1-function-paths``, which time it beside the worst of all at each corner
 on sign-off's parasitics). It is the backdoor's i x W product in the address
 unit at SS, a bank read into the row engine's window at TT and a descriptor
 read at FF. The slacks of both paths at each corner are in run 14_eco1.
+
+Release 1.2, the 1,200 MHz grade, is laid out from synthesis by the same
+stage scripts (run 15_grade). Its first sign-off failed one gate-level
+bench run on a fault of the testbench's model, which lost a word's first
+value when two writes to it were cut by resets. The model was mended
+against the interface specification's table of writes cut by a reset, a
+seed search of 1,800 Verilator runs found no other fault of the testbench
+or the tile, and ``make signoff`` from a clean checkout signed off all three
+releases again with the mended testbench, each layout byte for byte as
+before (run 16_bench_model).

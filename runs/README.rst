@@ -345,3 +345,11 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - not read
      - 0 final (deck: 0), all three layouts
      - 33,534 for 1.2 (cells 9,424 without fill and taps)
+   * - 16_bench_model, ``make signoff`` from a clean checkout with the mended testbench, three configurations with the release bars
+     - sign-off, SIGNOFF PASS for bae, bae_eco1 and bae_1200; every own check passes on all three
+     - +48.4 ps (1.0), +48.1 ps (1.1) and +41.3 ps (1.2) func SS
+     - 0
+     - +7.5 ps (1.0), +5.8 ps (1.1) and +8.4 ps (1.2) at FF
+     - not read
+     - 0 final (deck: 0), all three layouts
+     - 33,534 for 1.2 (cells 9,424 without fill and taps)
