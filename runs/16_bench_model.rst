@@ -31,11 +31,11 @@ The same fault has a design-side form, found by the search below: a design
 write taken while rst_emu_n was low leaves its word uncertain, and a second
 design write taken after the release and cut by the next rst_emu_n within
 16 cycles again dropped the word's first value (``+test=reset_emu``, zero
-start, seeds 10 and 43: memory 6 index 82 kept its fill through both
-writes).
+start, seeds 10 and 43; in seed 10, memory 6 index 82 kept its fill
+through both writes).
 
-A second weakness of the same code accepted too much rather than too
-little: a read taken while its word was uncertain, and answered after a
+A second weakness of the same code, found by reading it rather than by a
+failing run, accepted too much rather than too little: a read taken while its word was uncertain, and answered after a
 later write to the word had been queued, found no candidates at its answer
 and fell back on the expected bits, which were all unknown, so any value
 passed.
