@@ -73,7 +73,19 @@ The mend
   line offsets, two context lines and the blob names of the three tb files.
   Its hunks in rtl/ and constraints/ are byte for byte those of run 15
   (the three rtl sections and the constraints section compare equal as
-  text), and so are the sections of ``tb/bae_ring_agent.sv``.
+  text), and so are the sections of ``tb/bae_ring_agent.sv``. Of the 44
+  changed lines of the patch (``git diff e60d3ea -- eco/eco1.patch``), 32
+  are hunk headers with new line numbers and 6 are index lines; the other
+  six are context lines:
+
+  .. code-block:: text
+
+     -                               recent_writes[w].after);     (tb/bae_emu_agent.sv, reset_falls)
+     +     end
+     -     int offset;                                             (tb/bae_model.sv, after location_t)
+     -   } location_t;
+     +     logic [127:0] known;
+     +   } candidate_t;
 
 The directed case, before and after, in Verilator with sign-off's seed
 (``+verilator+seed+1``). Before: the mended ``tb/bae_tb.sv`` with the
