@@ -241,7 +241,8 @@ ran one after the other.
 
 The test command, ``.ci/run`` on a clean clone of f05ba1b with an empty
 HOME, passed in 23 minutes (1,402 s), beside the sign-off run and at a
-lower priority.
+lower priority, and again on 2485393, with the unit test's thirteenth case
+and the documents, in 21 minutes (1,282 s).
 
 Own-check figures that moved. The own power and backdoor checks run the
 workload test in the team's simulator, not in Verilator, and there the
