@@ -307,9 +307,10 @@ Mutants and coverage before (run 15's clean-checkout sign-off) and after
 
 The draw is the same 56 mutants in each (the 50 counted and those that
 proofs or the set-aside rule replaced), with the same verdicts, except that
-one mutant of 1.0 (number 111, in the row engine) and one of 1.1 (number 6,
-in the host response FIFO) now hang a run instead of failing it, which
-counts as caught. So are the two survivors in control logic that every
+one mutant of 1.0 (number 111, in the row engine), one of 1.1 (number 6,
+in the host response FIFO) and one of 1.2 (number 13, in the core reset
+synchronizer) now hang a run instead of failing it, which counts as
+caught. So are the two survivors in control logic that every
 sign-off of the three releases has reported:
 number 95, ``state_q == STATE_STATUS`` stuck at 1 in the logic of
 ``u_host.push_data_q`` (``rtl/bae_host_port.sv``, line 615), and number 99,
