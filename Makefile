@@ -260,6 +260,76 @@ grade-signoff: $(ECO) grade grade-power-sources
 	status=0; signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) grade-checks || status=1; $(MAKE) grade-equiv || status=1; exit $$status
 
+# Derivative of release 1.3: release 1.1's sources at two slices per bank (16
+# storage macros), laid out from synthesis in an outline of its own. Only the
+# top's default of SLICES changes (scripts/slices_source.py).
+S2 := s2
+S2_SLICES := 2
+S2_BUILD := build/$(DESIGN)_$(S2)
+S2_SOURCE := $(S2_BUILD)/src
+S2_STAMPS := $(S2_BUILD)/stamps
+S2_FUNC_SDC := $(S2_SOURCE)/constraints/func.sdc
+S2_SHIFT_SDC := $(S2_SOURCE)/constraints/shift.sdc
+S2_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(S2).toml
+S2_SIGNOFF := build/signoff/$(DESIGN)_$(S2)
+S2_STAGE ?= gds
+s2_design_files = $(shell python3 -c 'import json; design = json.load(open("$(S2_SOURCE)/design.json")); \
+	print(" ".join(design["$(1)"] if "$(1)" == "files" else design["bench"]["files"]))')
+S2_FLOW = BUILD=$(S2_BUILD) SLICES=$(S2_SLICES) SDC=$(S2_FUNC_SDC) FUNC_SDC=$(S2_FUNC_SDC) ECO_SDC=$(S2_SHIFT_SDC) \
+	SIGNOFF_CONFIG=$(S2_SIGNOFF_CONFIG) POWER_SOURCES=signoff/$(DESIGN)_$(S2).power.toml \
+	RTL_FILES="$(call s2_design_files,files)" BENCH_FILES="$(call s2_design_files,bench)"
+
+ifneq ($(abspath $(BUILD)),$(abspath $(S2_BUILD)))
+$(S2_STAMPS)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCH) scripts/eco_source.py scripts/slices_source.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*.sdc)),$(S2_SLICES))
+
+$(S2_SOURCE)/design.json: $(S2_STAMPS)/source.sha
+	python3 scripts/eco_source.py $(ECO_PATCH) $(S2_SOURCE)
+	python3 scripts/slices_source.py $(S2_SOURCE) --slices $(S2_SLICES)
+endif
+
+.PHONY: $(S2) $(S2)-source $(S2)-function $(S2)-early $(S2)-checks $(S2)-power-sources $(S2)-equiv $(S2)-paths \
+	$(S2)-handoff $(S2)-signoff $(S2)-floorplan
+$(S2)-source: $(S2_SOURCE)/design.json
+
+# The derivative's layout to GDS, or to S2_STAGE (place, cts, route, ...)
+$(S2): $(S2_SOURCE)/design.json
+	$(MAKE) $(S2_STAGE) $(S2_FLOW)
+
+# Function checks of the derivative: the bench reads two slices from CONFIG
+$(S2)-function: $(S2_SOURCE)/design.json
+	signoff run $(S2_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_$(S2)_function
+
+$(S2)-early: $(S2_SOURCE)/design.json
+	$(MAKE) early $(S2_FLOW)
+
+$(S2)-floorplan: $(S2_SOURCE)/design.json
+	$(MAKE) check-floorplan $(S2_FLOW)
+
+# Own checks on the derivative's layout, with sign-off's parasitics of it
+$(S2)-checks: $(S2_SOURCE)/design.json
+	$(MAKE) checks $(S2_FLOW) CHECKS=build/checks_$(S2) SIGNOFF_PARASITICS=$(S2_SIGNOFF)/parasitics
+	$(MAKE) check-floorplan $(S2_FLOW)
+	$(call check_floorplan,$(S2_BUILD)/7_eco.odb,$(S2))
+
+$(S2)-power-sources: $(S2_SOURCE)/design.json
+	$(MAKE) power-sources $(S2_FLOW)
+
+$(S2)-equiv: $(S2_SOURCE)/design.json
+	$(MAKE) equiv $(S2_FLOW) EQUIV_NETLIST=$(S2_BUILD)/7_eco.v EQUIV_DIR=$$(readlink -f build)/equiv_$(S2)
+
+$(S2)-paths: $(S2_SOURCE)/design.json
+	$(MAKE) function-paths $(S2_FLOW) PATHS_PARASITICS=$(S2_SIGNOFF)/parasitics PATHS_SDC=$(S2_FUNC_SDC)
+
+# Hand-off views of the derivative, read back and seen failing when damaged
+$(S2)-handoff: $(S2)
+	$(MAKE) handoff handoff-check handoff-selftest $(S2_FLOW) CHECKS=build/checks_$(S2) \
+		SIGNOFF_PARASITICS=$(S2_SIGNOFF)/parasitics HANDOFF_SDC_DIR=$(S2_SOURCE)/constraints
+
+$(S2)-signoff: $(S2) $(S2)-power-sources
+	status=0; signoff run $(S2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
+	$(MAKE) $(S2)-checks || status=1; $(MAKE) $(S2)-equiv || status=1; exit $$status
+
 # Bench runs beside sign-off's twelve (scripts/bench_runs.py, tests/README.rst): the fixed runs of every
 # seed that failed in the seed search of run record 16, the model's unit test with its damaged copies,
 # and the search itself, for 1.0 at 909 ps and the ECO's sources at 909 ps (1.1) and 833 ps (1.2)
@@ -315,7 +385,7 @@ gate-selftest:
 
 # The landing check
 test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function grade-function \
-	model-test bench-seeds
+	$(S2)-function model-test bench-seeds
 
 # Worst setup path of the function beside the worst of all, at each corner, on
 # sign-off's parasitics of the layout (PATHS_DEF) in OpenROAD
@@ -339,13 +409,15 @@ $(ECO)-function-paths:
 
 # Bump feed points for the static drop, from the final DEF. The committed copy
 # in signoff/ must equal the one made from the layout being signed off.
+POWER_SOURCES ?= signoff/bae.power.toml
 power-sources: $(BUILD)/7_eco.odb
 	python3 scripts/power_sources.py $(BUILD)/7_eco.def $(BUILD)/power_sources.toml
-	@cmp -s $(BUILD)/power_sources.toml signoff/bae.power.toml || \
-		{ echo "signoff/bae.power.toml differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
+	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+		{ echo "$(POWER_SOURCES) differs from the layout: copy $(BUILD)/power_sources.toml"; exit 1; }
 
 # Sign-off from a clean build: every stage to GDS, the command and the own checks,
-# for release 1.0, the ECO of release 1.1 and the speed grade of release 1.2.
+# for release 1.0, the ECO of release 1.1, the speed grade of release 1.2 and the
+# two-slice derivative of release 1.3.
 # They run one after the other, since one sign-off run takes up to 23 GB. The
 # release bars compare the figures with runs/signoff.csv, which a run of its own
 # renews: make signoff SIGNOFF_MODE=--record.
@@ -353,7 +425,8 @@ SIGNOFF_MODE ?= --release
 signoff: gds power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) checks-selftest || status=1; \
-	$(MAKE) $(ECO)-signoff || status=1; $(MAKE) grade-signoff || status=1; exit $$status
+	$(MAKE) $(ECO)-signoff || status=1; $(MAKE) grade-signoff || status=1; $(MAKE) $(S2)-signoff || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
