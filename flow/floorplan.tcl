@@ -125,20 +125,33 @@ proc place_macros {} {
         }
     }
 
-    # Descriptor table beside the band's west end, pins towards the band
+    # Descriptor table at the band's west end, pins towards the band
     set band_middle [expr {($band_bottom + $band_top) / 2}]
-    place_macro -macro_name $descriptor -orientation MY \
-        -location [list [expr {$core_x0 + $west_strip - $address_channel - $ram_width}] \
-                       [expr {$band_middle - $ram_height / 2}]]
+    if {$::side_macros eq "strips"} {
+        set x [expr {$core_x0 + $west_strip - $address_channel - $ram_width}]
+    } else {
+        set x [expr {$core_x0 + $::descriptor_offset}]
+    }
+    place_macro -macro_name $descriptor -orientation MY -location [list $x [expr {$band_middle - $ram_height / 2}]]
 
-    # FIFO macros stacked on the east edge, pins facing west: request FIFO above the response FIFO.
+    # FIFO macros on the east edge, pins facing west: request FIFO above the response FIFO.
     # A halo between them lets the snap to the M4 tracks move each one without an overlap.
+    # In the band they stand two high, the request FIFO in the column at the edge.
     set pitch [expr {$file_height + [lindex $::macro_halo 1]}]
-    set y [expr {$band_middle + 2 * $pitch}]
-    foreach entry [lsort -index 0 [lsort -index 1 $fifo]] {
-        set y [expr {$y - $pitch}]
-        place_macro -macro_name [lindex $entry 2] -orientation R0 \
-            -location [list [expr {$core_x1 - $file_width}] $y]
+    set fifo [lsort -index 0 [lsort -index 1 $fifo]]
+    if {$::side_macros eq "strips"} {
+        set columns [list $fifo]
+    } else {
+        set columns [list [lrange $fifo 0 1] [lrange $fifo 2 3]]
+    }
+    set x [expr {$core_x1 - $file_width}]
+    foreach column $columns {
+        set y [expr {$band_middle + [llength $column] * $pitch / 2.0}]
+        foreach entry $column {
+            set y [expr {$y - $pitch}]
+            place_macro -macro_name [lindex $entry 2] -orientation R0 -location [list $x $y]
+        }
+        set x [expr {$x - $file_width - $::fifo_channel}]
     }
 }
 
@@ -200,8 +213,13 @@ foreach {edge layer patterns} $pin_edges {
     set names [concat [lrange $names 0 [expr {$half - 1}]] $reset $centre [lrange $names $half end]]
 
     set length [expr {$edge in {north south} ? $die_width : $die_height}]
+    set start 0.0
+    if {$edge in $band_pin_edges} {
+        set start $band_bottom
+        set length [expr {$band_top - $band_bottom}]
+    }
     set step [expr {$length * $pin_span / [llength $names]}]
-    set position [expr {($length - $step * ([llength $names] - 1)) / 2}]
+    set position [expr {$start + ($length - $step * ([llength $names] - 1)) / 2}]
     foreach name $names {
         switch $edge {
             west  { set location [list 0 $position] }

@@ -71,10 +71,18 @@ proc set_wire_values {} {
 }
 
 # Floorplan
-# The outline is frozen at RTL freeze, since chip integration has placed it. It
-# came from 63% utilization of that netlist at 1.4:1 (doc/plan.rst, Floorplan).
-set die_area {0 0 269.784 193.32}
-set core_area {1.08 1.08 268.704 192.24}
+# Each slice count has an outline of its own, from 63% utilization of its scan
+# netlist at 1.4:1 (doc/plan.rst, Floorplan and Two-slice derivative). Four
+# slices is frozen at RTL freeze, since chip integration has placed it.
+set slices $::env(SLICES)
+set outlines {
+    4 {{0 0 269.784 193.32} {1.08 1.08 268.704 192.24}}
+    2 {{0 0 207.036 148.5} {1.08 1.08 205.956 147.42}}
+}
+if {![dict exists $outlines $slices]} {
+    error "settings: no outline for $slices slices"
+}
+lassign [dict get $outlines $slices] die_area core_area
 set bank_channel 12.0
 set bank_gap 5.0
 # Gap between the two macros of a bank column. Flush macros left the pins
@@ -82,6 +90,14 @@ set bank_gap 5.0
 set stack_gap 0.54
 set strip_shares {45 52}
 set address_channel 10.0
+
+# At two slices the bank rows fill the core's width, so the descriptor and FIFO
+# macros stand in the central band, at its west and east ends, and the design
+# side and backdoor pins keep to the band's stretch of their edges.
+set side_macros [dict get {4 strips 2 band} $slices]
+set band_pin_edges [dict get {4 {} 2 {west east}} $slices]
+set descriptor_offset 33.5
+set fifo_channel 26.0
 set macro_halo {1.0 1.0}
 set tap_distance 25.0
 set signal_layers M2-M7

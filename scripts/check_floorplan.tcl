@@ -22,9 +22,17 @@ proc microns {value} {
     expr {double($value) / $::dbu}
 }
 
-# Outline frozen at RTL freeze, and the routing layers of the specification
-set frozen_die {0 0 269.784 193.32}
-set frozen_core {1.08 1.08 268.704 192.24}
+# Outline of each slice count, and the routing layers of the specification. Four
+# slices is frozen at RTL freeze; two slices is the derivative's derived outline.
+set outline_table {
+    4 {{0 0 269.784 193.32} {1.08 1.08 268.704 192.24}}
+    2 {{0 0 207.036 148.5} {1.08 1.08 205.956 147.42}}
+}
+if {![dict exists $outline_table $slices]} {
+    puts "check: FAIL  no outline for $slices slices"
+    exit 1
+}
+lassign [dict get $outline_table $slices] frozen_die frozen_core
 set aspect_target 1.4
 set signal_range {M2 M7}
 set chain_balance 1.10
@@ -51,8 +59,8 @@ check [expr {$halo_x > 0 && $halo_y > 0}] "settings: macro halo $halo_x x $halo_
 # Outline and utilization
 set core [$block getCoreArea]
 set die [$block getDieArea]
-check [same_box [box_microns $die] $frozen_die] "outline: die [box_microns $die], frozen $frozen_die"
-check [same_box [box_microns $core] $frozen_core] "outline: core [box_microns $core], frozen $frozen_core"
+check [same_box [box_microns $die] $frozen_die] "outline: die [box_microns $die], fixed $frozen_die"
+check [same_box [box_microns $core] $frozen_core] "outline: core [box_microns $core], fixed $frozen_core"
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set aspect [expr {$core_width / $core_height}]
@@ -75,13 +83,15 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "check: note  utilization %.2f%% at %s on the frozen outline (cells and taps %.0f um2, macros %.0f um2)" \
+puts [format "check: note  utilization %.2f%% at %s on the fixed outline (cells and taps %.0f um2, macros %.0f um2)" \
           $utilization $stage $cell_area $macro_area]
 
 # Macros: every bank holds its slices in two columns, the west one mirrored so
-# that all pins face the channel. FIFO macros sit on the east edge facing west.
+# that all pins face the channel. FIFO macros face west, at the east edge or, in
+# the band, the request FIFOs at the edge and the response FIFOs one channel in.
 set banks [dict create]
 set wrong {}
+set fifo_boxes {}
 foreach inst $macros {
     set name [string map {\\ ""} [$inst getName]]
     set box [$inst getBBox]
@@ -94,11 +104,15 @@ foreach inst $macros {
         if {[$inst getOrient] ne "MY"} {
             lappend wrong "$name [$inst getOrient], pins away from the band"
         }
-    } elseif {[regexp {u_(req|rsp)_fifo} $name]} {
+    } elseif {[regexp {u_(req|rsp)_fifo} $name -> direction]} {
         set gap [expr {[microns [$core xMax]] - [microns [$box xMax]]}]
-        if {[$inst getOrient] ne "R0" || $gap > 0.5} {
-            lappend wrong [format "%s %s, %.2f um from the east edge" $name [$inst getOrient] $gap]
+        if {$side_macros eq "band" && $direction eq "rsp"} {
+            set gap [expr {$gap - [microns [$box dx]] - $fifo_channel}]
         }
+        if {[$inst getOrient] ne "R0" || $gap > 0.5 || $gap < -0.5} {
+            lappend wrong [format "%s %s, %.2f um from its place at the east edge" $name [$inst getOrient] $gap]
+        }
+        lappend fifo_boxes [list $name [microns [$box yMin]] [microns [$box yMax]]]
     }
 }
 set middle [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
@@ -130,6 +144,28 @@ if {[dict size $bank_x] == 8} {
     }
 } else {
     lappend wrong "[dict size $bank_x] banks"
+}
+# The band between the bank rows
+set band_bottom [microns [$core yMin]]
+set band_top [microns [$core yMax]]
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {u_bank\[([0-9]+)\]} $name -> bank]} {
+        set box [$inst getBBox]
+        if {$bank < 4} {
+            set band_top [expr {min($band_top, [microns [$box yMin]])}]
+        } else {
+            set band_bottom [expr {max($band_bottom, [microns [$box yMax]])}]
+        }
+    }
+}
+if {$side_macros eq "band"} {
+    foreach entry $fifo_boxes {
+        lassign $entry name bottom top
+        if {$bottom < $band_bottom || $top > $band_top} {
+            lappend wrong [format "%s at %.2f to %.2f um, outside the band" $name $bottom $top]
+        }
+    }
 }
 foreach line [lrange $wrong 0 9] {
     puts "check: $line"
@@ -194,11 +230,14 @@ foreach bterm [$block getBTerms] {
             default { expr 0 }
         }]
         set ok [expr {$ok && $on_edge && $level >= $low && $level <= $high}]
+        if {$edge in $band_pin_edges} {
+            set ok [expr {$ok && [microns [$box yMin]] >= $band_bottom && [microns [$box yMax]] <= $band_top}]
+        }
     }
     if {!$ok} {
         incr misplaced
         if {$misplaced <= 5} {
-            puts "check: port $name is not on the [expr {$edge eq "" ? "expected" : $edge}] edge on M2 to M7"
+            puts "check: port $name is not on the [expr {$edge eq "" ? "expected" : $edge}] edge on M2 to M7[expr {$edge in $band_pin_edges ? " beside the band" : ""}]"
         }
     }
     if {$name eq "clk_core" && [llength $boxes]} {
