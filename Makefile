@@ -333,12 +333,23 @@ $(S2)-signoff: $(S2) $(S2)-power-sources
 # Bench runs beside sign-off's twelve (scripts/bench_runs.py, tests/README.rst): the fixed runs of every
 # seed that failed in the seed search of run record 16, the model's unit test with its damaged copies,
 # and the search itself, for 1.0 at 909 ps and the ECO's sources at 909 ps (1.1) and 833 ps (1.2)
-.PHONY: bench-seeds model-test bench-search
+.PHONY: bench-seeds model-test bench-search mutant-proof
 bench-seeds: $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/design.json
 	python3 scripts/bench_runs.py --list tests/bench/seeds.txt --build build/bench_seeds --jobs $(THREADS)
 
 model-test:
 	python3 scripts/bench_runs.py --model --build build/model_test
+
+# Mutant 95 of sign-off cannot be seen at a port (design review M1): the proof must pass, and its task
+# whole, which claims more than holds, must fail
+mutant-proof:
+	@mkdir -p build/mutant_proof
+	sby -f tests/unit/push_data_proof.sby -d build/mutant_proof/prove prove > build/mutant_proof/prove.log 2>&1 || \
+		{ tail -5 build/mutant_proof/prove.log; echo "mutant-proof: the proof did not pass"; exit 1; }
+	@if sby -f tests/unit/push_data_proof.sby -d build/mutant_proof/whole whole > build/mutant_proof/whole.log 2>&1; then \
+		echo "mutant-proof: task whole passed, so the proof shows nothing"; exit 1; fi
+	@grep -q "DONE (FAIL" build/mutant_proof/whole.log || { echo "mutant-proof: task whole did not fail on an assertion"; exit 1; }
+	@echo "mutant-proof: push_data_q of mutant 95 equals the RTL's whenever the FIFO takes it"
 
 bench-search: $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/design.json
 	@mkdir -p build/bench_search
@@ -385,7 +396,7 @@ gate-selftest:
 
 # The landing check
 test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function grade-function \
-	$(S2)-function model-test bench-seeds
+	$(S2)-function model-test mutant-proof bench-seeds
 
 # Worst setup path of the function beside the worst of all, at each corner, on
 # sign-off's parasitics of the layout (PATHS_DEF) in OpenROAD

@@ -7,7 +7,8 @@ S4). S5 was found later by the testbench. The ERROR_ACCESS register of
 release 1.1, which adds a crossing, was reviewed on its own plan before its
 patch was written (E1 to E6). Before the 1,200 MHz speed grade of release
 1.2 was built, the budgets of the plan were recomputed at 833 and 1,666 ps
-on the routed layout of release 1.1 (G1 to G3). Each row gives the failing case
+on the routed layout of release 1.1 (G1 to G3). M1 is redundant logic that a
+sign-off mutant showed and a proof confirmed. Each row gives the failing case
 that was shown, its severity, what changed, and the run or check that
 covers it.
 
@@ -322,3 +323,18 @@ in every testbench run.
      - sign-off's gating setup at SS on ``u_bank[*].u_gate`` and
        ``make grade-checks`` (runs/15_grade.rst: +91.6 ps at 335 ps of
        insertion)
+   * - M1
+     - The status load of ``u_host.push_data_q`` (``bae_host_port``, the
+       branch ``state_q == STATE_STATUS && !push_valid_q``) need not test
+       the state. push_data_q reaches only the write data of the response
+       FIFO, which takes it only while push_valid_q is high, and
+       push_valid_q rises at the very edge that loads the register. Loading
+       the status word in every idle cycle gives the same outputs, so
+       sign-off's mutant 95, which does that, cannot be caught by any test.
+     - none for the function
+     - None in the frozen RTL. The condition only saves the register's
+       toggling while idle. At the next RTL change either keep it for power
+       and list mutant 95 as proved, or drop it.
+     - ``tests/unit/push_data_proof.sby`` (SymbiYosys, k-induction: equal
+       data whenever push_valid_q is high, from reset; its task whole,
+       which claims the whole register, fails)

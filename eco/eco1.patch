@@ -257,7 +257,7 @@ index b68055b..85f0c02 100644
 +
  endmodule
 diff --git a/tb/bae_emu_agent.sv b/tb/bae_emu_agent.sv
-index 042eb91..a35d060 100644
+index 762124f..ae9e777 100644
 --- a/tb/bae_emu_agent.sv
 +++ b/tb/bae_emu_agent.sv
 @@ -73,7 +73,9 @@ module bae_emu_agent (
@@ -323,7 +323,7 @@ index 042eb91..a35d060 100644
  
    task automatic drive(bit taken_or_free);
 diff --git a/tb/bae_model.sv b/tb/bae_model.sv
-index 2c53d6b..2ab80ca 100644
+index 5ccbd11..2da4799 100644
 --- a/tb/bae_model.sv
 +++ b/tb/bae_model.sv
 @@ -19,6 +19,10 @@ package bae_model_pkg;
@@ -337,8 +337,8 @@ index 2c53d6b..2ab80ca 100644
  
    localparam logic [1:0] KIND_READ = 2'd0;
    localparam logic [1:0] KIND_WRITE = 2'd1;
-@@ -67,6 +71,17 @@ package bae_model_pkg;
-     logic [127:0] known;
+@@ -75,6 +79,17 @@ package bae_model_pkg;
+     int ticket;
    } candidate_t;
  
 +  typedef struct {
@@ -355,7 +355,7 @@ index 2c53d6b..2ab80ca 100644
    // Who may touch a memory's words in random traffic
    typedef enum int {OWNER_DESIGN, OWNER_HOST, OWNER_SPLIT} owner_t;
  
-@@ -456,9 +471,128 @@ package bae_model_pkg;
+@@ -492,9 +507,128 @@ package bae_model_pkg;
        error_maybe &= ~mask;
      endfunction
  
@@ -623,7 +623,7 @@ index ff83bef..2da3041 100644
        endcase
        results[call.id] = call;
 diff --git a/tb/bae_tb.sv b/tb/bae_tb.sv
-index fcd934c..8b2fdff 100644
+index be4a80b..15b74d5 100644
 --- a/tb/bae_tb.sv
 +++ b/tb/bae_tb.sv
 @@ -528,6 +528,8 @@ module bae_tb;
@@ -885,8 +885,8 @@ index fcd934c..8b2fdff 100644
 +
    task automatic test_workload();
      int widths [3] = '{8, 32, 128};
-     int counts [3] = '{1024, 1024, 512};
-@@ -997,6 +1243,9 @@ module bae_tb;
+     int counts [3];
+@@ -1000,6 +1246,9 @@ module bae_tb;
          int p;
          u_ring.read_register(REG_CONFIG, value);
          if (value !== {16'd0, 8'd8, 8'(model.slices)}) fail($sformatf("CONFIG reads %h", value));
@@ -896,7 +896,7 @@ index fcd934c..8b2fdff 100644
          p = $urandom_range(model.plan.size() - 1);
          u_ring.read_descriptor(model.plan[p].memory, descriptor);
          if (descriptor !== model.descriptors[model.plan[p].memory])
-@@ -1304,7 +1553,7 @@ module bae_tb;
+@@ -1309,7 +1558,7 @@ module bae_tb;
      u_ring.write_register(REG_DESC_DATA_LOW, 32'h1234_5678);
      u_ring.write_register(REG_DESC_DATA_HIGH, 32'h9ABC_DEF0);
      for (int k = 0; k < 7; k++) begin
@@ -905,7 +905,7 @@ index fcd934c..8b2fdff 100644
        u_ring.read_register(addresses[k], value);
        u_ring.write_register(addresses[k], 32'hFFFF_FFFF);
      end
-@@ -1319,6 +1568,26 @@ module bae_tb;
+@@ -1324,6 +1573,26 @@ module bae_tb;
      if (value !== 32'h9ABC_DEF0) fail($sformatf("DESC_DATA_HIGH reads %h", value));
      check_errors("after unmapped addresses");
  
@@ -932,7 +932,7 @@ index fcd934c..8b2fdff 100644
      // Sticky bits clear only where a one is written
      u_emu.push(1'b0, 1, 64);
      void'(u_host.read_burst(2, 8, 1));
-@@ -1426,6 +1695,7 @@ module bae_tb;
+@@ -1455,6 +1724,7 @@ module bae_tb;
  
      // Reset start swept over the core cycles of a design access
      design_sweep(RESET_EMU, 1, 120);
@@ -940,7 +940,7 @@ index fcd934c..8b2fdff 100644
      check_storage("after emulation resets");
      check_errors("after emulation resets");
    endtask
-@@ -1450,6 +1720,7 @@ module bae_tb;
+@@ -1479,6 +1749,7 @@ module bae_tb;
      run_for(200ns);
      quiesce();
      resync();
@@ -948,7 +948,7 @@ index fcd934c..8b2fdff 100644
      check_storage("after a core reset in design writes");
  
      // A core reset in a host write burst whose data beats look like commands; the held beat must be discarded
-@@ -1560,6 +1831,7 @@ module bae_tb;
+@@ -1589,6 +1860,7 @@ module bae_tb;
  
      // Reset start swept over the host cycles of a data beat
      backdoor_sweep(RESET_HOST, 7, 16, 2.5);
@@ -956,7 +956,7 @@ index fcd934c..8b2fdff 100644
      check_storage("after host resets");
      check_errors("after host resets");
    endtask
-@@ -1673,6 +1945,7 @@ module bae_tb;
+@@ -1702,6 +1974,7 @@ module bae_tb;
      if (u_ring.own_answered != answered_before + 1)
        fail($sformatf("%0d responses to a cut request and a whole one", u_ring.own_answered - answered_before));
  

@@ -8,7 +8,13 @@
            one row a run to --out
 --list F   runs the fixed runs that F names, one a line: CONFIG TEST START SEED
 --model    runs the model's unit test (tests/unit/model_tb.sv) on the model and
-           on two damaged copies of it, which must fail
+           on three damaged copies of it, which must fail
+--signoff  runs the twelve plusargs of each configuration's design.json as
+           sign-off does (+verilator+seed+1), from the start given by --start
+
+--config NAME=PATH adds a configuration or points one at other sources (a
+scratch copy with a mutant, say), and --configs limits a run to some of them.
+--seeds N takes the first N seeds of each test of the search.
 
 The bench is built as sign-off builds it. A run passes when one of its last 20
 lines is BENCH PASS and no line says BENCH FAIL, %Error or Assertion failed; a
@@ -84,14 +90,17 @@ def verdict(log_path, returncode):
     return "pass", ""
 
 
+STARTS = {"zero": [], "ones": ["+verilator+rand+reset+1"], "random": ["+verilator+rand+reset+2"]}
+
+
 def run_one(binary, folder, config, test, start, seed):
-    name = f"{config}.{test}.{start}.{seed}"
+    """test is a test name, or a sign-off run's plusargs with seed 1"""
+    plusargs = test.split() if test.startswith("+") else [f"+test={test}"]
+    label = "".join(arg.lstrip("+").replace("=", "") for arg in plusargs) if test.startswith("+") else test
+    name = f"{config}.{label}.{start}.{seed}"
     log_path = os.path.join(folder, config, "runs", name + ".log")
     os.makedirs(os.path.dirname(log_path), exist_ok=True)
-    command = [binary]
-    if start == "random":
-        command.append("+verilator+rand+reset+2")
-    command += [f"+verilator+seed+{seed}", f"+test={test}", f"+period_ns={period_ns(config)}"]
+    command = [binary] + STARTS[start] + [f"+verilator+seed+{seed}"] + plusargs + [f"+period_ns={period_ns(config)}"]
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
@@ -104,12 +113,12 @@ def run_one(binary, folder, config, test, start, seed):
     return (config, test, start, seed, status, reason)
 
 
-def search_runs():
+def search_runs(configs, limit):
     runs = []
-    for config in ("1.0", "1.1", "1.2"):
+    for config in configs:
         for test in RESET_TESTS + TRAFFIC_TESTS:
             seeds = 50 if test in RESET_TESTS else 25
-            for seed in range(1, seeds + 1):
+            for seed in range(1, min(seeds, limit) + 1):
                 for start in ("zero", "random"):
                     runs.append((config, test, start, seed))
     return runs
@@ -123,7 +132,7 @@ def list_runs(path):
             if not line:
                 continue
             fields = line.split()
-            if (len(fields) != 4 or fields[0] not in CONFIGS or fields[2] not in ("zero", "random")
+            if (len(fields) != 4 or fields[0] not in CONFIGS or fields[2] not in STARTS
                     or not fields[3].isdigit()):
                 sys.exit(f"bench_runs: {path}:{number} is not CONFIG TEST START SEED: {line}")
             runs.append((fields[0], fields[1], fields[2], int(fields[3])))
@@ -134,7 +143,8 @@ def list_runs(path):
 
 def run_all(runs, folder, jobs):
     binaries = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    # Each build compiles on 4 threads, so builds share the --jobs budget
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs // 4)) as pool:
         futures = {config: pool.submit(build, config, folder) for config in sorted({run[0] for run in runs})}
         for config, future in futures.items():
             binaries[config] = future.result()
@@ -152,6 +162,10 @@ def run_all(runs, folder, jobs):
     return results
 
 
+def signoff_runs(configs, start):
+    return [(config, plusargs, start, 1) for config in configs for plusargs in design(config)["bench"]["plusargs"]]
+
+
 def summary(results):
     groups = {}
     for config, test, start, seed, status, reason in results:
@@ -162,14 +176,14 @@ def summary(results):
             groups[key][2].append(seed)
     for (config, test, start), (passed, failed, seeds) in sorted(groups.items()):
         tail = f"  failed seeds {' '.join(str(s) for s in seeds)}" if seeds else ""
-        print(f"{config} {test:<11} {start:<6} {passed:>3} pass {failed:>3} FAIL{tail}")
+        print(f"{config} {test:<22} {start:<6} {passed:>3} pass {failed:>3} FAIL{tail}")
     failed = sum(1 for row in results if row[4] != "pass")
     print(f"bench_runs: {len(results)} runs, {len(results) - failed} passed, {failed} failed")
     return failed
 
 
 def model_test(folder):
-    """The model's unit test on the model, then on two damaged copies that must fail"""
+    """The model's unit test on the model, then on three damaged copies that must fail"""
     out = os.path.join(folder, "model")
     os.makedirs(out, exist_ok=True)
     with open("tb/bae_model.sv") as source:
@@ -178,8 +192,10 @@ def model_test(folder):
         "good": None,
         "drops_earlier_values": ("if (saved.exists(ticket)) candidates[key] = saved[ticket];",
                                  "if (1'b0) candidates[key] = saved[ticket];"),
-        "accepts_any_candidate_word": ("if (candidates.exists(key)) return among(data, candidates[key], mask);",
-                                       "if (candidates.exists(key)) return 1'b1;"),
+        "accepts_any_candidate_word": ("return among(data, met, mask);", "return 1'b1;"),
+        "accepts_later_writes_of_its_port": (
+            "if (port == PORT_ANY || values[c].port != port || values[c].ticket < read_ticket) kept.push_back(values[c]);",
+            "kept.push_back(values[c]);"),
     }
     status = 0
     for name, damage in damages.items():
@@ -226,14 +242,33 @@ def main():
     group.add_argument("--search", action="store_true")
     group.add_argument("--list")
     group.add_argument("--model", action="store_true")
+    group.add_argument("--signoff", action="store_true")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--config", action="append", default=[], metavar="NAME=PATH")
+    parser.add_argument("--configs", help="comma-separated configurations to run")
+    parser.add_argument("--start", choices=sorted(STARTS), default="zero")
+    parser.add_argument("--seeds", type=int, default=50)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out")
     arguments = parser.parse_args()
 
     if arguments.model:
         sys.exit(model_test(arguments.build))
-    runs = search_runs() if arguments.search else list_runs(arguments.list)
+    for entry in arguments.config:
+        name, _, path = entry.partition("=")
+        if not name or not path:
+            sys.exit(f"bench_runs: --config {entry} is not NAME=PATH")
+        CONFIGS[name] = path
+    configs = arguments.configs.split(",") if arguments.configs else ["1.0", "1.1", "1.2"]
+    for config in configs:
+        if config not in CONFIGS:
+            sys.exit(f"bench_runs: no configuration {config}")
+    if arguments.search:
+        runs = search_runs(configs, arguments.seeds)
+    elif arguments.signoff:
+        runs = signoff_runs(configs, arguments.start)
+    else:
+        runs = list_runs(arguments.list)
     results = run_all(runs, arguments.build, arguments.jobs)
     if arguments.out:
         with open(arguments.out, "w") as target:

@@ -189,7 +189,7 @@ module bae_emu_agent (
       record.memory = request.memory;
       record.index = request.index;
       record.after = request.data;
-      record.ticket = model.queue_write(request.memory, request.index, request.data);
+      record.ticket = model.queue_write(request.memory, request.index, request.data, PORT_DESIGN);
       if (reset_near()) model.cut_write(record.ticket, record.memory, record.index, record.after);
       recent_writes.push_back(record);
       if (recent_writes.size() > WRITE_HISTORY) model.retire(recent_writes.pop_front().ticket);
@@ -200,7 +200,7 @@ module bae_emu_agent (
       read.memory = request.memory;
       read.index = request.index;
       model.peek(request.memory, request.index, read.expected, read.known_bits);
-      read.ticket = model.take_read(request.memory, request.index);
+      read.ticket = model.take_read(request.memory, request.index, PORT_DESIGN);
       read.maybe = reset_near();
       if (!read.maybe) latency_takes.push_back(cycle);
       read.either = 1'b0;

@@ -156,7 +156,7 @@ module bae_host_agent (
       longint index;
       index = start + j;
       if (model.in_range(memory, index)) begin
-        commands[id].ticket.push_back(model.queue_write(memory, index, words[j]));
+        commands[id].ticket.push_back(model.queue_write(memory, index, words[j], PORT_HOST));
         commands[id].in_range.push_back(1'b1);
         model.host_pending[model.word_key(memory, index)]++;
       end else begin
@@ -197,7 +197,7 @@ module bae_host_agent (
       model.peek(memory, start + j, value, known_bits);
       commands[id].expected.push_back(value);
       commands[id].known_bits.push_back(known_bits);
-      commands[id].read_ticket.push_back(model.take_read(memory, start + j));
+      commands[id].read_ticket.push_back(model.take_read(memory, start + j, PORT_HOST));
       if (!model.in_range(memory, start + j)) commands[id].code = STATUS_RANGE;
     end
     if (commands[id].code == STATUS_RANGE) model.set_error(ERROR_HOST_RANGE);

@@ -61,10 +61,18 @@ package bae_model_pkg;
     int offset;
   } location_t;
 
-  // One value that a word may hold: the bits of value that known marks must match, the others may be anything
+  // Ports of the accesses that the model orders
+  localparam int PORT_ANY = 0;
+  localparam int PORT_DESIGN = 1;
+  localparam int PORT_HOST = 2;
+
+  // One value that a word may hold: the bits of value that known marks must match, the others may be anything.
+  // A value that a cut write left keeps the write's port and ticket; port is PORT_ANY for any other value.
   typedef struct {
     logic [127:0] value;
     logic [127:0] known;
+    int port;
+    int ticket;
   } candidate_t;
 
   // Who may touch a memory's words in random traffic
@@ -141,6 +149,7 @@ package bae_model_pkg;
     // values that a word could hold when a read of it was taken, under a ticket of the read
     candidate_t saved [int][$];
     int next_ticket = 1;
+    int ticket_port [int];
 
     // Sticky error bits: expected value and bits that may or may not be set
     logic [4:0] error_bits = '0;
@@ -310,23 +319,28 @@ package bae_model_pkg;
       peek(memory, index, value.value, value.known);
       value.value &= mask;
       value.known &= mask;
+      value.port = PORT_ANY;
+      value.ticket = 0;
       values.push_back(value);
     endfunction
 
-    // Adds a candidate, unless one already covers it
+    // Adds a candidate, unless one already covers it for every read that the new one would serve
     function void add_candidate(longint key, candidate_t value);
       foreach (candidates[key][c])
         if (((candidates[key][c].value ^ value.value) & candidates[key][c].known) === '0 &&
-            (value.known & candidates[key][c].known) === candidates[key][c].known) return;
+            (value.known & candidates[key][c].known) === candidates[key][c].known &&
+            (candidates[key][c].port == PORT_ANY ||
+             (candidates[key][c].port == value.port && candidates[key][c].ticket <= value.ticket))) return;
       candidates[key].push_back(value);
     endfunction
 
     // A write queued or taken now, which later completes or is cut by a reset. The word takes the new value for
     // what follows, and the ticket keeps every value that it may hold before the write, for a cut.
-    function int queue_write(int memory, longint index, logic [127:0] data);
+    function int queue_write(int memory, longint index, logic [127:0] data, int port = PORT_ANY);
       int ticket;
       candidate_t values [$];
       ticket = next_ticket++;
+      ticket_port[ticket] = port;
       possible(memory, index, values);
       saved[ticket] = values;
       void'(write_word(memory, index, data));
@@ -336,6 +350,7 @@ package bae_model_pkg;
     // The write of the ticket took effect, or can no longer be cut
     function void retire(int ticket);
       saved.delete(ticket);
+      ticket_port.delete(ticket);
     endfunction
 
     // The write of the ticket may or may not have reached its word; the ticket stays until retired. A word that
@@ -352,6 +367,8 @@ package bae_model_pkg;
       end
       value.value = after & width_mask(width(memory));
       value.known = width_mask(width(memory));
+      value.port = ticket_port.exists(ticket) ? ticket_port[ticket] : PORT_ANY;
+      value.ticket = ticket;
       add_candidate(key, value);
       poke(memory, index, after, 1'b0);
     endfunction
@@ -365,6 +382,8 @@ package bae_model_pkg;
       mask = width_mask(width(memory));
       key = word_key(memory, index);
       value.known = mask;
+      value.port = PORT_ANY;
+      value.ticket = 0;
       if (!candidates.exists(key)) begin
         value.value = prior & mask;
         candidates[key] = {};
@@ -375,12 +394,14 @@ package bae_model_pkg;
       poke(memory, index, after, 1'b0);
     endfunction
 
-    // A read taken now: the values that its word may hold, kept under a ticket when the word is uncertain, else 0
-    function int take_read(int memory, longint index);
+    // A read taken now gets a ticket, which orders it among the writes of its port and, when the word is
+    // uncertain, keeps the values that the word may hold
+    function int take_read(int memory, longint index, int port = PORT_ANY);
       int ticket;
       candidate_t values [$];
-      if (!uncertain(memory, index)) return 0;
       ticket = next_ticket++;
+      if (port != PORT_ANY) ticket_port[ticket] = port;
+      if (!uncertain(memory, index)) return ticket;
       possible(memory, index, values);
       saved[ticket] = values;
       return ticket;
@@ -401,9 +422,20 @@ package bae_model_pkg;
       return 1'b0;
     endfunction
 
+    // The candidates that a read of the ticket may meet. A write of the read's own port that came after the
+    // read takes effect after it (Accesses that meet), so its value is left out even when a reset cut it.
+    function void meeting(candidate_t values [$], int read_ticket, ref candidate_t kept [$]);
+      int port;
+      kept.delete();
+      port = ticket_port.exists(read_ticket) ? ticket_port[read_ticket] : PORT_ANY;
+      foreach (values[c])
+        if (port == PORT_ANY || values[c].port != port || values[c].ticket < read_ticket) kept.push_back(values[c]);
+    endfunction
+
     // Checks a read word against the model; alternative is a second value that is also accepted. A read taken
-    // while its word was uncertain (read_ticket from take_read) accepts the candidates of that moment, and a word
-    // that is uncertain now accepts its present candidates; any other word must match the expected bits.
+    // while its word was uncertain (read_ticket from take_read) accepts the candidates of that moment, and any
+    // other read its expected bits. A word that is uncertain now also accepts those of its present candidates
+    // that the read may meet.
     function bit word_matches(int memory, longint index, logic [127:0] data, logic [127:0] expected,
                          logic [127:0] known_bits, bit has_alternative = 1'b0, logic [127:0] alternative = '0,
                          int read_ticket = 0);
@@ -417,9 +449,13 @@ package bae_model_pkg;
       key = word_key(memory, index);
       taken_uncertain = read_ticket != 0 && saved.exists(read_ticket);
       if (taken_uncertain && among(data, saved[read_ticket], mask)) return 1'b1;
-      if (candidates.exists(key)) return among(data, candidates[key], mask);
-      if (taken_uncertain) return 1'b0;
-      return ((data ^ expected) & known_bits & mask) === '0;
+      if (!taken_uncertain && ((data ^ expected) & known_bits & mask) === '0) return 1'b1;
+      if (candidates.exists(key)) begin
+        candidate_t met [$];
+        meeting(candidates[key], read_ticket, met);
+        return among(data, met, mask);
+      end
+      return 1'b0;
     endfunction
 
     function bit fully_known(int memory, longint index);

@@ -909,7 +909,7 @@ module bae_tb;
 
   task automatic test_workload();
     int widths [3] = '{8, 32, 128};
-    int counts [3] = '{1024, 1024, 512};
+    int counts [3];
     longint total_words;
     real total_slots;
     longint start_cycle;
@@ -919,11 +919,14 @@ module bae_tb;
     realtime idle_start;
     realtime idle_end;
 
+    // The 128-bit memory takes 32 rows of every bank at any slice count (512 words at four slices), since
+    // at two slices the standard plan leaves too few rows free for 512.
+    counts = '{1024, 1024, 128 * model.slices};
     standard_plan();
     fill_storage();
-    define_memory(10, 8, 1024, 1, OWNER_HOST);
-    define_memory(11, 32, 1024, 2, OWNER_HOST);
-    define_memory(12, 128, 512, 3, OWNER_HOST);
+    define_memory(10, 8, counts[0], 1, OWNER_HOST);
+    define_memory(11, 32, counts[1], 2, OWNER_HOST);
+    define_memory(12, 128, counts[2], 3, OWNER_HOST);
     check_errors("after the descriptors");
 
     // Backdoor alone
@@ -1194,14 +1197,15 @@ module bae_tb;
     define_memory(3, 5, 100, 2, OWNER_SPLIT);
     fill_storage();
 
-    // Refused descriptors leave the old entry
+    // Refused descriptors leave the old entry. At W = 128 over two banks, 4 x row_bits words fill all 256 rows of
+    // both (1,024 words at four slices), so one more is refused and exactly that many is taken below.
     prior = model.descriptors[1];
     entry = '0;
     entry.width_minus_one = 7'd127;
-    entry.depth = 20'd1025;
+    entry.depth = 20'(4 * model.row_bits + 1);
     entry.fold = 2'd1;
     u_ring.write_descriptor(1, entry, taken);
-    if (taken) fail("depth 1,025 at W = 128 and fold 2 was not refused by the model");
+    if (taken) fail($sformatf("depth %0d at W = 128 and fold 2 was not refused by the model", entry.depth));
     entry.fold = 2'd0;
     entry.depth = 20'd4;
     u_ring.write_descriptor(1, entry, taken);
@@ -1216,9 +1220,10 @@ module bae_tb;
     entry.fold = 2'd1;
     u_ring.write_descriptor(21, entry, taken);
     entry.width_minus_one = 7'd127;
-    entry.depth = 20'd1024;
+    entry.depth = 20'(4 * model.row_bits);
     entry.base_row = 8'd0;
     u_ring.write_descriptor(22, entry, taken);
+    if (!taken) fail($sformatf("depth %0d at W = 128 and fold 2 from bank row 0 was refused by the model", entry.depth));
     entry.depth = 20'd0;
     entry.reserved = 24'hC3A55A;
     u_ring.write_descriptor(23, entry, taken);
@@ -1422,6 +1427,30 @@ module bae_tb;
       if (u_emu.first_take_cycle != u_emu.first_ready_cycle)
         fail($sformatf("first request after the reset taken at cycle %0d, ready rose at cycle %0d",
                        u_emu.first_take_cycle, u_emu.first_ready_cycle));
+    end
+
+    // A read, then three writes of its word, which rst_emu_n cuts while the read may still be answered. The read
+    // was taken first, so it must return the word from before the writes.
+    for (int k = 0; k < 4; k++) begin
+      longint target;
+      longint answered;
+      logic [127:0] value;
+      logic [127:0] known_bits;
+      design_idle();
+      model.peek(200, 300 + k, value, known_bits);
+      target = u_emu.accepted + 1;
+      answered = u_emu.responses;
+      u_emu.push(1'b0, 200, 300 + k);
+      for (int w = 1; w <= 3; w++) u_emu.push(1'b1, 200, 300 + k, value ^ 128'(w));
+      wait_design_taken(target);
+      #((7 + 2 * k) * period_ns + 0.1);
+      minimum_resets(RESET_EMU);
+      recover(RESET_EMU);
+      design_idle();
+      if (u_emu.responses == answered)
+        $display("%t note: the read of memory 200 index %0d before its cut writes was not answered", $realtime,
+                 300 + k);
+      resync();
     end
 
     // Reset start swept over the core cycles of a design access

@@ -1,7 +1,7 @@
 // Unit test of the testbench's reference model: the values that a read of one word may return after
 // writes that complete or that a reset cuts, against the outcome table of the interface specification
-// (Resets, Writes cut by a reset). Each case names a sequence and the values that must be accepted and
-// rejected; the run prints MODEL PASS or MODEL FAIL.
+// (Resets, Writes cut by a reset) and its order of accesses (Accesses that meet). Each case names a sequence
+// and the values that must be accepted and rejected; the run prints MODEL PASS or MODEL FAIL.
 `timescale 1ns / 1ps
 
 module model_tb;
@@ -53,6 +53,31 @@ module model_tb;
       if (read_accepts(rejected[r])) begin
         errors++;
         $display("ERROR %s: %h accepted, which the specification rules out", name, rejected[r]);
+      end
+  endfunction
+
+  // A read taken on one port, then a write on a port that a reset cuts before the read is answered
+  function automatic void read_then_cut(string name, int read_port, int write_port, logic [127:0] accepted [$],
+                                        logic [127:0] rejected [$]);
+    logic [127:0] expected;
+    logic [127:0] known_bits;
+    int r;
+    int b;
+    model.peek(MEMORY, INDEX, expected, known_bits);
+    r = model.take_read(MEMORY, INDEX, read_port);
+    b = model.queue_write(MEMORY, INDEX, v2, write_port);
+    model.cut_write(b, MEMORY, INDEX, v2);
+    model.retire(b);
+    cases++;
+    foreach (accepted[k])
+      if (!model.word_matches(MEMORY, INDEX, accepted[k], expected, known_bits, 1'b0, '0, r)) begin
+        errors++;
+        $display("ERROR %s: %h rejected, which the specification allows", name, accepted[k]);
+      end
+    foreach (rejected[k])
+      if (model.word_matches(MEMORY, INDEX, rejected[k], expected, known_bits, 1'b0, '0, r)) begin
+        errors++;
+        $display("ERROR %s: %h accepted, which the specification rules out", name, rejected[k]);
       end
   endfunction
 
@@ -200,6 +225,21 @@ module model_tb;
     model.retire(a);
     model.retire(b);
     expect_set("two words cut with one value", '{v0, v1}, '{v2, never});
+
+    // A later write of the read's own port takes effect after the read, even when a reset cuts it; one of the
+    // other port may meet the read
+    fresh();
+    read_then_cut("design read, then a later design write cut", PORT_DESIGN, PORT_DESIGN, '{v0}, '{v2, never});
+    fresh();
+    read_then_cut("host read, then a later host write cut", PORT_HOST, PORT_HOST, '{v0}, '{v2, never});
+    fresh();
+    read_then_cut("design read, then a host write cut", PORT_DESIGN, PORT_HOST, '{v0, v2}, '{never});
+    fresh();
+    a = model.queue_write(MEMORY, INDEX, v1, PORT_DESIGN);
+    model.cut_write(a, MEMORY, INDEX, v1);
+    model.retire(a);
+    read_then_cut("design read of a cut word, then a later design write cut", PORT_DESIGN, PORT_DESIGN, '{v0, v1},
+                  '{v2, never});
 
     if (errors == 0) $display("MODEL PASS: %0d cases", cases);
     else $display("MODEL FAIL: %0d errors in %0d cases", errors, cases);
