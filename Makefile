@@ -310,7 +310,7 @@ $(S2)-floorplan: $(S2_SOURCE)/design.json
 $(S2)-checks: $(S2_SOURCE)/design.json
 	$(MAKE) checks $(S2_FLOW) CHECKS=build/checks_$(S2) SIGNOFF_PARASITICS=$(S2_SIGNOFF)/parasitics
 	$(MAKE) check-floorplan $(S2_FLOW)
-	$(call check_floorplan,$(S2_BUILD)/7_eco.odb,$(S2))
+	SLICES=$(S2_SLICES) $(call check_floorplan,$(S2_BUILD)/7_eco.odb,$(S2))
 
 $(S2)-power-sources: $(S2_SOURCE)/design.json
 	$(MAKE) power-sources $(S2_FLOW)
