@@ -978,6 +978,126 @@ cycle, at least 1,000), the largest read latency (at most 8), the backdoor
 accesses per 1,000 backdoor slots, and the idle and full-load windows for
 the power figures.
 
+Two-slice derivative
+--------------------
+
+Release 1.3 is release 1.1's function at SLICES = 2, the low end of the
+accepted range, for boards that need half the storage. The sources are
+1.1's with only the top's default of ``SLICES`` set to 2
+(``scripts/slices_source.py``), and the constraints, clocks, port sides and
+targets are 1.1's. CONFIG reads 2 in its slice field, which is how the
+testbench and the chip tell the two tiles apart.
+
+=================  ==========  ==========
+figure             SLICES = 2  SLICES = 4
+=================  ==========  ==========
+storage macros     16          32
+bank row           128 bits    256 bits
+window             256 bits    512 bits
+capacity           256 Kbit    512 Kbit
+all macros         21          37
+=================  ==========  ==========
+
+Synthesis
+~~~~~~~~~
+
+The planned size was about 33,000 cells. Synthesis at SLICES = 2 gives
+36,785 standard cells of 5,208.6 um2 with 7,768 registers and 1.7% SLVT, so
+the planned size is corrected to about 37,000. The ceiling of 66,000 stays
+as the specification gives it. The row engine and the banks scale with the
+row, while the host port, the address unit, the design port and the ring
+node keep their size, because their widths follow the 128-bit word and the
+ports.
+
+=============  ======  ==========  ===============
+unit           cells   area (um2)  SLICES = 4 area
+=============  ======  ==========  ===============
+row engine     13,385  1,811.5     2,900.2
+banks (8)      6,378   892.5       1,664.7
+host port      7,205   1,020.5     1,020.1
+address unit   5,187   804.8       793.4
+design port    2,012   319.0       318.5
+ring node      2,181   314.9       265.7
+scheduler      94      13.7        13.5
+other          343     32.0        31.7
+total          36,785  5,208.6     7,007.8
+=============  ======  ==========  ===============
+
+The SLICES = 4 column is release 1.0's synthesis. The ring node has grown
+by release 1.1's ERROR_ACCESS register.
+
+Outline
+~~~~~~~
+
+The core is sized as 1.0's was, from the scan netlist at 63% and 1.4:1 in
+whole rows of 0.27 um and sites of 0.054 um. With scan the standard cells
+take 5,773.6 um2, the macros 12,874.4 um2 (17 x 16.72 x 42.0 um and
+4 x 8.36 x 28.0 um) and the taps about 222 um2, 18,870 um2 in all.
+
+========================================  ==================================
+figure                                    value
+========================================  ==================================
+core at 62.94%, 1.40:1 (542 rows)         204.876 x 146.34 um (29,981.6 um2)
+die, 1.08 um margin                       207.036 x 148.5 um (30,744.8 um2)
+bank block (2 x 16.72 + 12 by 42)         45.44 x 42.0 um
+four banks and three 5 um gaps            196.76 um
+width left beside the bank rows           8.1 um (west 3.8, east 4.3)
+central band (core height less two rows)  62.34 um
+========================================  ==================================
+
+541 rows would give 63.16%, and 542 rows come nearer to 63%. The die is a
+goal of the derivative's sign-off until the outline is frozen.
+
+Floorplan
+~~~~~~~~~
+
+At two slices a bank is one row of two macros, so the bank rows are 42 um
+high and the central band grows to 62 um. The four bank columns take
+196.8 um of the 204.9 um core, which leaves no room for the side strips of
+release 1.0. The descriptor and FIFO macros therefore move into the band.
+
+* North row: banks 0 to 3, west to east, flush with the core's top edge.
+  South row: banks 7 to 4, flush with the bottom. In each bank the west
+  macro is mirrored and the east one is not, so both pin edges face the
+  12 um channel.
+* Central band, west end: the design port at the edge, then the descriptor
+  macro 33.5 um in from the core edge, under bank 0's east macro, mirrored
+  so that its pins face east to the address unit. The mouths of the
+  channels of banks 0 and 7 (20.5 to 32.5 um) open into the band west of
+  it. The ring node sits near the band's south-west.
+* Central band, middle: the row engine, between the two bank rows.
+* Central band, east end: the four FIFO macros in two columns of two, pins
+  facing west. The request FIFOs stand at the edge, and the response FIFOs
+  26 um further west, under bank 3's west macro, so that the mouths of the
+  channels of banks 3 and 4 (171.8 to 183.8 um) open into the space
+  between the columns, where the burst engine sits.
+* Pins: the design side (293 pins, M4) and the backdoor (264 pins, M6) keep
+  to the band's stretch of the west and east edges, because the bank rows
+  block M1 to M4 and their wires would otherwise have to go round the
+  macros. The ring (72 pins, M5) stays on the south edge and the scan
+  ports and clk_core (36 pins, M5) on the north edge, spread over 80% of
+  the width, and reach the band on M5 and M7 over the macros.
+
+The floorplan script is release 1.0's. It reads the slice count, takes the
+outline of that count from the settings and places the side macros by the
+setting ``side_macros``.
+
+Clocks, power and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure is 1.0's: root gates next to each clock pin, one branch
+per bank, the macros on the register tree with the 40 ps lead, inverter
+pairs at the roots of clk_host and clk_ring, and the same two ECO rounds.
+The trees are shorter because the die is 77% as wide and high.
+
+The grid is 1.0's on the smaller core, with the bumps in the same 50 um
+pattern centred on the die. The macros dissipate 38.8 mW (17 x 2.0 and
+4 x 1.2 mW) on 30,745 um2, against 70.8 mW on 52,155 um2 in release 1.1.
+
+The 16 scan ports are in the RTL, so the derivative keeps 16 chains:
+13 in clk_core and one starting in each of clk_emu, clk_host and clk_ring,
+each about 487 flip-flops long.
+
 Status
 ------
 
