@@ -83,3 +83,31 @@ bae_eco1,setup_slack_ns,0.048089
 bae_eco1,synth_cells,50205
 bae_eco1,timed_endpoints,47494
 bae_eco1,wire_length_um,1.08686e+06
+bae_s2,bench_backdoor_accesses_per_kslot,975
+bae_s2,bench_backdoor_read_w128_per_kslot,676
+bae_s2,bench_backdoor_read_w32_per_kslot,974
+bae_s2,bench_backdoor_read_w8_per_kslot,974
+bae_s2,bench_backdoor_write_w128_per_kslot,692
+bae_s2,bench_backdoor_write_w32_per_kslot,975
+bae_s2,bench_backdoor_write_w8_per_kslot,975
+bae_s2,bench_cycles,17831
+bae_s2,bench_design_accesses_per_kcycle,1000
+bae_s2,bench_full_end_ns,21386
+bae_s2,bench_full_start_ns,19186
+bae_s2,bench_idle_end_ns,24094
+bae_s2,bench_idle_start_ns,21894
+bae_s2,bench_read_latency_emu_cycles,7
+bae_s2,cell_area_um2,6492.52
+bae_s2,core_area_um2,29981.6
+bae_s2,die_area_um2,30744.8
+bae_s2,excepted_endpoints,742
+bae_s2,exceptions,27
+bae_s2,hold_slack_ns,0.004951
+bae_s2,max_delays_ns,0.909
+bae_s2,multicycles,1
+bae_s2,period_ns,0.909
+bae_s2,power_mw,85.7365
+bae_s2,setup_slack_ns,0.113318
+bae_s2,synth_cells,36785
+bae_s2,timed_endpoints,34868
+bae_s2,wire_length_um,492292
