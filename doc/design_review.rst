@@ -8,7 +8,11 @@ release 1.1, which adds a crossing, was reviewed on its own plan before its
 patch was written (E1 to E6). Before the 1,200 MHz speed grade of release
 1.2 was built, the budgets of the plan were recomputed at 833 and 1,666 ps
 on the routed layout of release 1.1 (G1 to G3). M1 is redundant logic that a
-sign-off mutant showed and a proof confirmed. Each row gives the failing case
+sign-off mutant showed and a proof confirmed. The two-slice derivative of
+release 1.3 was reviewed on its plan section alone before its floorplan was
+fixed (D1 to D12), and the first layout of the plan as reviewed was kept
+beside the second, which took the fixes, so that each row can point to a
+figure. Each row gives the failing case
 that was shown, its severity, what changed, and the run or check that
 covers it.
 
@@ -338,3 +342,104 @@ in every testbench run.
      - ``tests/unit/push_data_proof.sby`` (SymbiYosys, k-induction: equal
        data whenever push_valid_q is high, from reset; its task whole,
        which claims the whole register, fails)
+   * - D1
+     - The descriptor macro, 24 um in from the core's west edge, stood in
+       front of the mouth of the channels of banks 0 and 7 (20.5 to
+       32.5 um), leaving about 1.5 um of it open. Some 270 signals of each
+       bank had to turn into the 10 um above and below the macro, with the
+       design port's traffic to the east, about 460 signals on some 450
+       tracks.
+     - serious
+     - The descriptor moved to 33.5 um, under bank 0's east macro, so that
+       the channel mouths open into the band west of it.
+     - global routing of the two layouts of run 18: 7 of the 17 short
+       gcell edges lay at the descriptor's east edge with the macro at
+       24 um, none there at 33.5 um. ``make s2-floorplan`` holds the
+       macros' places.
+   * - D2
+     - The response FIFOs, one 6 um channel west of the request FIFOs,
+       covered the mouth of the channels of banks 3 and 4 (171.8 to
+       183.8 um), and the 6 um channel between the columns was closed on
+       M1 to M4 on all four sides.
+     - minor
+     - The response FIFOs stand 26 um west of the request FIFOs, under
+       bank 3's west macro, and the channel mouths open into the space
+       between the columns, where the burst engine sits.
+     - run 18: hold cells after the tree fell from 2,065 to 1,730 with D1
+       and D2, and detailed routing left no marker in either layout
+   * - D3
+     - The 5 um gaps between banks and the 3.8 and 4.3 um strips beside
+       the bank rows take cells that can only route upwards.
+     - minor
+     - None. The 1 um halo round every macro keeps cells off its edges,
+       and the gaps serve as routing space for the channels.
+     - ``make s2-floorplan`` (no cell inside a halo) and the router (no
+       marker, run 18)
+   * - D4
+     - 293 design-side pins on M4 and 264 backdoor pins on M6 along the
+       band's 62 um stretch of their edges, about 3.5 and 2.7 tracks a pin.
+     - none
+     - None. The pins stay in the band, since the bank rows block M1 to M4
+       at the rest of the edge.
+     - sign-off's pin and routing checks and the router (no marker, run 18)
+   * - D5
+     - The ring pins spread over 80% of the south edge while the ring node
+       sits in the band's south-west, so ring wires run up to 165 um.
+     - minor
+     - None. The ring runs at 10 ns with a 4 ns budget each way.
+     - sign-off's port-budget timing of ``ring_*`` (run 18)
+   * - D6
+     - The forwarding loop at a 256-bit window: a stand-in of merged row
+       register, tag compare, select, merge and merged row register met
+       909 ps at SS with about 300 ps to spare, but unlimited fanout gave
+       buffer chains of 14 to 17 stages on the hit nets.
+     - minor
+     - None in the RTL. Repair buffers the select nets by the Liberty
+       limits, as in 1.0.
+     - sign-off setup at SS (run 18: +113.3 ps at worst)
+   * - D7
+     - Skew within 60 ps with the macros' clock pins counted, while the
+       tree leads the macros by 40 ps and the sinks lie 21 to 190 um from
+       clk_core's pin.
+     - serious
+     - None beyond 1.0's structure: the clock round aims every macro pin
+       within 53 ps of the latest register, as in 1.0.
+     - ``make s2-checks``, clock skew at SS, TT and FF (run 18: clk_core
+       59.3 ps at SS, the thinnest margin)
+   * - D8
+     - Hold at FF across the clk_emu to clk_core crossing, with a short
+       clk_emu tree in the west of a smaller die against a long clk_core
+       tree.
+     - serious
+     - None new. The tree step balances all four roots with inverter pairs
+       to within 10 ps, so clk_emu arrives with clk_core (255.8 and
+       264.7 ps at SS), and hold is repaired at SS, TT and FF.
+     - sign-off hold in both modes at SS, TT and FF (run 18)
+   * - D9
+     - Static drop with the same macro power on a smaller grid: a bump
+       pattern of 50 um per rail centred on the die may leave the bank
+       rows up to 48 um from a bump, where 1.0 had about 21 um.
+     - serious
+     - None in the grid. The bumps keep the pattern of 1.0, 12 pads per
+       rail on this die, from ``scripts/power_sources.py``.
+     - sign-off's static drop per rail (run 18)
+   * - D10
+     - Scan: 16 chains from 16 ports, the domains' flip-flop counts not
+       stated, lockups at domain hops.
+     - minor
+     - None. Chains balance to 475 to 485 flip-flops, with 22 lockup
+       latches at changes of branch or domain.
+     - ``make s2-floorplan`` (chains) and ``make s2-checks`` (shift through
+       every chain)
+   * - D11
+     - Idle power rises against full load, because the ports and ring
+       node keep their size while the row engine and banks halve.
+     - minor
+     - None. It is measured on the derivative's own workload.
+     - ``make s2-checks``, idle ratio (run 18: 8.25% against 15%)
+   * - D12
+     - The hold-buffer budget shrinks to 404 um2 (7% of 5,773.6 um2) while
+       the macro inputs and crossing keep most of their need.
+     - minor
+     - None.
+     - ``make s2-checks``, hold buffers (run 18: 3.49%)

@@ -439,6 +439,49 @@ What else the chip sees change:
   closed when the model was mended; the layout, its views and every figure
   above are unchanged.
 
+Release 1.3, the two-slice derivative
+-------------------------------------
+
+Release 1.3 is release 1.1 with two macros per bank instead of four. The
+function, the registers, the port list, the clocks and the budgets are
+those of 1.1, and the tile holds half the storage: 16 storage macros,
+2,048 rows of 128 bits, 256 Kbit. A descriptor whose rows would pass bank
+row 255 at 128-bit rows is refused, by the interface specification's rule
+for any slice count, so a memory plan of 1.1 must be halved to fit.
+CONFIG reads 0x0000_0802 (eight banks, two slices) where 1.1 reads
+0x0000_0804, and that is how the chip's software tells the tiles apart.
+The tile was laid out from synthesis in an outline of its own
+(runs/18_derivative.rst), so none of its views is interchangeable with
+1.1's.
+
+The die is 207.036 x 148.5 um (30,744.8 um2) and the core 204.876 x
+146.34 um, 1.08 um inside the die. The outline is derived as 1.0's was,
+but it is not frozen yet. The bank rows lie along the north and south
+edges, with the descriptor and the FIFO macros in the central band, so the
+design-side and backdoor pins keep to the band's stretch of the west and
+east edges. Pins keep 1.1's edges, layers and name order.
+
+.. table:: Pins of release 1.3 (um)
+
+   =====  =====  ====  ===================  ===================
+   edge   layer  pins  span                 clock pin
+   =====  =====  ====  ===================  ===================
+   west   M4     293   y 49.404 to 99.084   clk_emu, y 74.268
+   east   M6     264   y 49.424 to 99.088   clk_host, y 74.320
+   south  M5     72    x 21.852 to 185.196  clk_ring, x 104.652
+   north  M5     36    x 23.004 to 184.044  clk_core, x 105.804
+   =====  =====  ====  ===================  ===================
+
+The west pins are 0.17 um apart on average, against about 0.5 um in 1.1,
+so the fabric's wires must fan in to a 50 um stretch of the edge.
+
+Both tiles' views name the block ``bae``: the LEF macro, the Liberty cell,
+the netlist's module and the GDS top cell. A chip that uses both tiles
+cannot tell their cells apart by name, and must rename one tile's views,
+all four consistently, when it reads them in. The macros inside
+(fakeram_256x64, fakeregfile_64x64) and the standard cells are the same
+cells in both GDS files.
+
 Estimates
 ---------
 

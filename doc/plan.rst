@@ -1095,8 +1095,16 @@ pattern centred on the die. The macros dissipate 38.8 mW (17 x 2.0 and
 4 x 1.2 mW) on 30,745 um2, against 70.8 mW on 52,155 um2 in release 1.1.
 
 The 16 scan ports are in the RTL, so the derivative keeps 16 chains:
-13 in clk_core and one starting in each of clk_emu, clk_host and clk_ring,
-each about 487 flip-flops long.
+13 in clk_core and one starting in each of clk_emu, clk_host and clk_ring.
+The 7,750 scan flip-flops give chains of 475 to 485, with 22 lockup
+latches.
+
+The derivative's plan section was reviewed on its own before the floorplan
+was fixed (design review, D1 to D12). Its first layout, with the descriptor
+24 um in and the FIFO columns 6 um apart, routed with no marker but with
+global-routing overflow at the descriptor's east edge. The second, with
+the macros where they stand above, passed sign-off with ``--record``
+(run 18_derivative).
 
 Status
 ------
@@ -1192,3 +1200,11 @@ seed search of 1,800 Verilator runs found no other fault of the testbench
 or the tile, and ``make signoff`` from a clean checkout signed off all three
 releases again with the mended testbench, each layout byte for byte as
 before (run 16_bench_model).
+
+Run 17_control_mutants looked at the two control mutants that every
+sign-off reports as survivors. Mutant 95 is proved invisible at the ports
+(design review M1), and mutant 99 is seen from a zero start but not from
+the all-ones start of sign-off's mutant runs. The same run mended a check
+of the testbench model that let a read accept a later write of its own
+port. Release 1.3, the two-slice derivative, is laid out from synthesis in
+an outline of its own (Two-slice derivative, run 18_derivative).
