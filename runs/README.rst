@@ -353,3 +353,27 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - not read
      - 0 final (deck: 0), all three layouts
      - 33,534 for 1.2 (cells 9,424 without fill and taps)
+   * - 18_derivative, first layout of two slices (descriptor 24 um in, FIFO columns 6 um apart)
+     - detailed routing and ECO rounds, no sign-off
+     - +100.7 ps func SS (extracted)
+     - 0
+     - +8.5 ps
+     - 17 short gcell edges after repair, 7 at the descriptor
+     - 0 after routing
+     - 18,648 (cells 5,773.6 with scan, before the tree)
+   * - 18_derivative, second layout (D1 and D2), first sign-off
+     - sign-off, SIGNOFF FAIL on coverage, gate-level simulation, power and drop, all from the workload's "no room for memory 12" at two slices (a testbench fault)
+     - +113.3 ps func SS
+     - 0
+     - +5.0 ps shift TT
+     - 47 short gcell edges after repair, one track each
+     - 0 after routing, 0 final (deck: 0)
+     - 19,367 (cells 6,492.5)
+   * - 18_derivative, second layout, bench made general, record run
+     - sign-off, SIGNOFF PASS (28 passed) with --record; every own check passes
+     - +113.3 ps func SS
+     - 0
+     - +5.0 ps shift TT, +8.5 ps func FF
+     - as above
+     - 0 final (deck: 0)
+     - 19,367 (cells 6,492.5)
