@@ -475,6 +475,37 @@ east edges. Pins keep 1.1's edges, layers and name order.
 The west pins are 0.17 um apart on average, against about 0.5 um in 1.1,
 so the fabric's wires must fan in to a 50 um stretch of the edge.
 
+The trees are shorter than 1.1's, so the clocks arrive earlier, and
+fabric tiles that balance to clk_emu should take these figures. Mean clock
+arrival in the derivative's sign-off, from which the port budgets count
+(ps):
+
+========  =====  =====  =====
+clock     SS     TT     FF
+========  =====  =====  =====
+clk_core  240.5  176.1  141.1
+clk_emu   238.4  173.5  139.1
+clk_host  243.3  175.7  139.6
+clk_ring  235.2  171.9  138.5
+========  =====  =====  =====
+
+What else the chip sees differ from 1.1 (run 18_derivative):
+
+* power: 85.7 mW at TT under the workload's full load, with the macros at
+  the specification's figures, and idle standard-cell power 8.25% of full
+  load (5.67% in 1.1), because the ports and the ring node keep their size
+  while the row engine and banks halve. The static drop is 1.80% on VDD
+  and 1.67% on VSS, with 12 bumps a rail on this die.
+* the scan chains: 16 chains of 475 to 485 flip-flops, so a pattern shifts
+  485 cycles.
+* the margins: hold at FF is +8.5 ps in functional mode, and shift hold is
+  +5.0 ps at TT (scan_in[15]); clk_core skew at SS is 59.3 ps of the 60.
+  Output hold on the design side is +53.0 ps at FF (emu_rsp_rdata[82]).
+* the hand-off views of ``make s2-handoff`` in ``build/bae_s2/handoff``.
+  Every read-back passed, each failed on its damaged view, and the models
+  agree with flat timing within 5.9, 4.1 and 3.2 ps at SS, TT and FF. The
+  abstract is the derivative's own.
+
 Both tiles' views name the block ``bae``: the LEF macro, the Liberty cell,
 the netlist's module and the GDS top cell. A chip that uses both tiles
 cannot tell their cells apart by name, and must rename one tile's views,

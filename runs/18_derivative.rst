@@ -121,9 +121,52 @@ in Verilator at two slices.
 Sign-off
 --------
 
-To be completed from the record run.
+``signoff run signoff/bae_s2.toml --record`` on the second layout, after
+the bench change:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS bae_s2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  =================================================================
+item                   figure
+=====================  =================================================================
+setup, func SS         +113.3 ps, u_host.push_valid_q to u_host.u_rsp_fifo.used_q[6]
+hold, func SS/TT/FF    +26.2, +15.2, +8.5 ps
+hold, shift SS/TT/FF   +11.4, +5.0, +7.9 ps (scan_in[15] to u_ring.in_ready_q)
+static drop            VDD 1.80% at u_host.u_req_fifo.u_ram[1], VSS 1.67% at u_bank[7].u_slice[0]
+power, TT full load    85.74 mW
+mutants                30 of 30, control 18 of 20 (95 and 99, run 17)
+coverage               99.156% of lines, 97.985% of branches
+cells                  36,682 in sign-off's count (36,785 after synthesis)
+=====================  =================================================================
+
+The own checks on the same layout (``make s2-checks``) all pass: scan shift
+through the 16 chains, SLVT 0.63%, hold buffers 3.49%, clk_core skew 59.3,
+43.0 and 34.8 ps at SS, TT and FF with 264.7 ps of insertion at SS,
+clk_emu 35.5 ps, idle ratio 8.25%, the backdoor's slot use, and the
+floorplan check on the floorplan, the placement and the final layout.
+``make s2-equiv`` proves the final netlist equal to the RTL at two slices
+(2,213 of 2,213 compare points). ``make s2-handoff`` built the views, read
+each one back and saw each read-back fail on its damaged view, with the
+models within 5.9, 4.1 and 3.2 ps of flat timing at SS, TT and FF.
+
+The floorplan check was seen failing once on a bad input: run with the
+outline of four slices on the derivative's final layout, it failed on the
+die, the core and two FIFO places, which is how ``make s2-checks`` ran it
+before the target passed the slice count.
 
 What was not run
 ----------------
 
-To be completed.
+The outline was not frozen, so the die area stays a goal. clk_core skew at
+SS leaves 0.7 ps and shift hold at TT 5.0 ps; no round was spent on them.
+The first layout was not signed off. At two slices the bench ran the
+twelve sign-off runs from a zero and an all-ones start and a search of 140
+runs before the workload change (run 17), and the workload from eight
+random starts after it, in Verilator. The 1,800-run seed search of run 16
+was not extended to two slices.
