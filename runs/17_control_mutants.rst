@@ -195,3 +195,8 @@ the search. The proof of mutant 95 covers the register and its fanout,
 and the last step, that the register files ignore wdata_in while wen_in is
 low, rests on their model. Mutant 99's equivalence from all ones is not
 proved.
+
+Afterwards ``make signoff`` from a clean checkout signed off 1.0, 1.1, 1.2
+and the two-slice derivative with this testbench, with the release bars,
+and mutants (30 of 30, 18 of 20 in control logic) and coverage as above in
+1.1 (run 18_derivative, Clean checkout).

@@ -160,6 +160,30 @@ outline of four slices on the derivative's final layout, it failed on the
 die, the core and two FIFO places, which is how ``make s2-checks`` ran it
 before the target passed the slice count.
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` ran on a clean clone of e882a21 with an empty
+build folder, pulled to 8f7bdac (which adds only the derivative's record
+in runs/signoff.csv) before it reached the derivative. While the grade was
+being signed off, ``make s2`` ran in the same clone to build the
+derivative's stages ahead (5.5 minutes), and ``make signoff`` then found
+them up to date. The testbench is run 17's in all four configurations.
+
+=============  =======================  ==============================  ==================
+configuration  verdict, release bars    mutants (control), coverage     layout
+=============  =======================  ==============================  ==================
+bae            PASS, 29 passed          30/30 (18/20), 99.356/98.191%   DEF, netlist as run 16
+bae_eco1       PASS, 30 passed          30/30 (18/20), 99.367/98.237%   DEF, netlist as run 16
+bae_1200       PASS, 30 passed          30/30 (18/20), 99.578/98.489%   DEF, netlist as run 16
+bae_s2         PASS, 29 passed          30/30 (18/20), 99.156/97.985%   as the record run
+=============  =======================  ==============================  ==================
+
+``make`` exited 0 after 3 h 56 min. Every own check passed on all four
+layouts, and the equivalence proofs of 1.1, 1.2 and 1.3 passed (3,413,
+3,413 and 2,213 compare points). The own power and backdoor figures of 1.0 and 1.1 are run 16's
+(idle 5.33% and 5.67%), since the testbench draws the same traffic there.
+
 What was not run
 ----------------
 

@@ -377,3 +377,11 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - as above
      - 0 final (deck: 0)
      - 19,367 (cells 6,492.5)
+   * - 17_control_mutants and 18_derivative, ``make signoff`` from a clean checkout, four configurations with the release bars
+     - sign-off, SIGNOFF PASS for bae, bae_eco1, bae_1200 and bae_s2; every own check passes on all four
+     - +48.4 ps (1.0), +48.1 ps (1.1), +41.3 ps (1.2) and +113.3 ps (1.3) func SS
+     - 0
+     - +7.5 ps (1.0), +5.8 ps (1.1), +8.4 ps (1.2) at FF, +5.0 ps (1.3) shift TT
+     - not read
+     - 0 final (deck: 0), all four layouts
+     - 19,367 for 1.3 (cells 6,492.5)
