@@ -184,6 +184,10 @@ layouts, and the equivalence proofs of 1.1, 1.2 and 1.3 passed (3,413,
 3,413 and 2,213 compare points). The own power and backdoor figures of 1.0 and 1.1 are run 16's
 (idle 5.33% and 5.67%), since the testbench draws the same traffic there.
 
+The test command (``.ci/run``, with an empty HOME) passed on a clean clone
+of aff2728 in 22.5 minutes, with the derivative's lock, design and bench
+and the mutant proof added; the commits after it change documents only.
+
 What was not run
 ----------------
 
