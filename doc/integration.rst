@@ -218,12 +218,14 @@ rst_host_n  16 clk_host       The backdoor restarts. The design side and the
             cycles (40 ns)    ring carry on.
 rst_ring_n  8 clk_ring        Packets inside the tile are lost, and a
             cycles (80 ns)    descriptor access in progress may or may not
-                              take effect. The design side and the backdoor
+                              take effect (a read leaves DESC_DATA at
+                              zero). The design side and the backdoor
                               carry on.
 ==========  ================  ================================================
 
-A restart of the backdoor empties both FIFOs and the burst engine. The tile
-then offers one status beat with code 0x80 and host_rsp_reset high, and
+A restart of the backdoor empties both FIFOs and the burst engine. Within
+6 clk_host cycles after the later of rst_host_n and rst_core_n rises, the
+tile offers one status beat with code 0x80 and host_rsp_reset high, and it
 holds host_req_ready low until the host has taken it. Stored words and
 descriptors keep their values through any reset. The interface
 specification, section Resets, gives the full rules.
@@ -234,9 +236,10 @@ At power-up the chip should proceed as follows:
 #. Hold all four resets low together for at least 80 ns.
 #. Release them in any order. Our reset check releases them together and
    in four orders and finds no unknown control output.
-#. Wait for emu_req_ready, which rises within 8 clk_emu cycles after the
-   later of rst_core_n and rst_emu_n, and let the host take its reset
-   status beat before it sends a command.
+#. Wait for emu_req_ready. A request can be taken at the eighth rising
+   clk_emu edge after the later of rst_core_n and rst_emu_n rises, at the
+   latest. Let the host take its reset status beat before it sends a
+   command.
 #. Write the descriptor of each memory over the ring before the memory is
    used. Reset does not clear the table, and an access through a descriptor
    that was never written has no defined result.

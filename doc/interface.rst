@@ -228,8 +228,8 @@ emu_req_ready high. emu_req_ready is high whenever the tile can take a
 request, and then stays high: the design side never sees back-pressure and
 can issue one request in every clk_emu cycle. emu_req_ready is low while
 the clk_emu or clk_core logic is in reset and until the core has found the
-emulation clock's phase after it, which takes at most 8 clk_emu cycles
-after the later of the two resets ends.
+emulation clock's phase after it. A request can be taken at the eighth
+rising clk_emu edge after the later of the two resets rises, at the latest.
 
 A read taken at edge n returns its word with emu_rsp_valid high for one
 cycle, driven after edge n+6 so that the fabric samples it at edge n+7. The
@@ -382,7 +382,7 @@ own responses may pass or follow packets in transit.
    * - 0x10
      - DESC_COMMAND
      - read, write
-     - write 1 to read the descriptor into DESC_DATA, 2 to write DESC_DATA into it; reads give bit 0 busy
+     - write 1 to read the descriptor into DESC_DATA, 2 to write DESC_DATA into it, any other value is ignored; reads give bit 0 busy
    * - 0x14
      - ERROR
      - read, write 1 to clear
@@ -392,10 +392,13 @@ own responses may pass or follow packets in transit.
      - read
      - the design access that set error bit 0, below (from release 1.1)
 
+Bits that the table does not name read as zero, and writes to them are
+ignored. A write to CONFIG is ignored and answered without the error bit.
 While busy is high, writes to DESC_INDEX, DESC_DATA_LOW, DESC_DATA_HIGH and
-DESC_COMMAND are ignored. A descriptor access ends by clearing busy. Other
-addresses read as zero, ignore writes and set the response's error bit. All
-registers reset to zero.
+DESC_COMMAND are ignored. A descriptor access ends by clearing busy. While
+rst_core_n is high it does so no later than 8 clk_ring cycles after the
+command's data flit is taken. Other addresses read as zero, ignore writes
+and set the response's error bit. All registers reset to zero.
 
 .. list-table:: Error bits
    :header-rows: 1
@@ -412,6 +415,14 @@ registers reset to zero.
      - a descriptor write was refused
    * - 4
      - a descriptor access was cut short by a core reset
+
+Bits 1 and 2 reach ERROR at a clk_ring edge no later than 100 ns after the
+status beat of the command is offered. Their events are raised in clk_core
+before that status beat enters the response FIFO, and they travel to the
+ring side as the events of bit 0 do (below), so the bound is the wait for
+the event ahead and the trip of the waiting event, about 85 ns. Bit 3 is set
+when the refused DESC_COMMAND write is carried out, before the response to
+it leaves.
 
 Apart from rst_ring_n, only a write to ERROR clears error bits, and it
 clears the bits that are 1 in its data. When an event sets a bit at the
@@ -481,9 +492,13 @@ one row, in adjacent slots or when one straddles two rows.
   returns the written word.
 * Design and backdoor on one word: each takes effect whole, in an order
   that is free. A read returns either the word before the other port's
-  write or after it, never a mix. A design access taken after the host has
-  seen the status beat of a write burst sees that burst's words, and a
-  backdoor read command started after a design write was taken sees it.
+  write or after it, never a mix. Each access takes effect at one moment: a
+  design access within 8 clk_emu cycles after it is taken, a backdoor word
+  after the beat that carries it (the command beat for a read) is taken and
+  before its data beat or the status beat is offered. A design access taken
+  after the host has seen the status beat of a write burst sees that
+  burst's words, and a backdoor read command started after a design write
+  was taken sees it.
 * Backdoor waiting on a bank: a backdoor access that yields to the design
   side waits and keeps its place, and the backdoor's own accesses take
   effect in command and word order.
@@ -491,7 +506,9 @@ one row, in adjacent slots or when one straddles two rows.
   descriptor as it stands when that access reads it, so accesses around the
   rewrite go to the old or the new place, in a free order. The packing of a
   backdoor burst keeps the width read at its start. Hosts are expected not
-  to rewrite a descriptor of a memory in use.
+  to rewrite a descriptor of a memory in use. A host must not change the
+  width of a memory while a burst on it is in progress, and if it does, the
+  burst's words are undefined.
 * Ring and backdoor descriptor uses share the table's backdoor cycle and
   take effect in a free order.
 
@@ -528,17 +545,18 @@ Reset takes effect at the ports at the third rising edge of the port's
 clock after the pin falls, so that from the fourth edge on, until the logic
 behind the port is out of reset, the port takes no transfer: its ready is
 low and its valid outputs are low. A port may take transfers up to the
-third edge, and
-accesses taken in the 16 cycles before a reset that reaches them may or may
-not take effect. Every other stored word and every descriptor keep their
-values through any reset. In particular:
+third edge, and accesses taken in the 16 cycles before a reset that reaches
+them or at those three edges may or may not take effect. Every other stored
+word and every descriptor keep their values through any reset. In particular:
 
 * rst_emu_n alone: emu_req_ready falls, reads in flight return no
   response, and emu_req_ready rises again once the phase is known. The
   backdoor and ring carry on.
 * rst_core_n alone: every port's logic behind the core is reset. The ring
   keeps passing packets. A descriptor access in progress ends with busy
-  cleared and error bit 4 set. The backdoor restarts as below. ERROR and
+  cleared and error bit 4 set. A descriptor command written while the core
+  is in reset, until the fourth clk_ring edge after rst_core_n rises, ends
+  at once with busy clear, error bit 4 set and no effect. The backdoor restarts as below. ERROR and
   ERROR_ACCESS keep their values. The error events of accesses taken in
   the 100 ns before rst_core_n falls may or may not arrive, and those of
   accesses taken after it rises always do (from release 1.1).
@@ -546,9 +564,10 @@ values through any reset. In particular:
   ring carry on.
 * rst_ring_n alone: the ring registers return to zero, ring_in_ready and
   ring_out_valid are low during the reset, and a descriptor access in
-  progress may or may not take effect. Packets inside the tile are lost,
-  and a packet that the tile had half sent or half taken is dropped at the
-  next node or here, as described under Ring. The design side and the
+  progress may or may not take effect (a read leaves DESC_DATA at zero).
+  Packets inside the tile are lost, and a packet that the tile had half
+  sent or half taken is dropped at the next node or here, as described
+  under Ring. The design side and the
   backdoor carry on. The error events of accesses taken from 100 ns before
   rst_ring_n falls until it rises may or may not arrive, and those of
   accesses taken after it rises always do.
@@ -557,7 +576,8 @@ After any reset that reaches the backdoor (rst_core_n or rst_host_n), both
 FIFOs and the burst engine are empty and the results of backdoor accesses
 in flight are discarded. The tile then offers one status beat with code
 0x80 and host_rsp_reset high, and keeps host_req_ready low until the host
-has taken it. After that it takes request beats and discards them until one
+has taken it. The tile offers it within 6 clk_host cycles after the later
+of rst_host_n and rst_core_n rises. After that it takes request beats and discards them until one
 arrives with host_req_command high, which starts the next command. A host
 that was inside a command when it saw host_rsp_reset drops that command and
 starts again with a command beat.
@@ -567,8 +587,9 @@ Writes cut by a reset
 
 A write is cut when a reset that reaches it falls before the write is sure
 to take effect: a design write taken in the 16 clk_emu cycles before
-rst_emu_n or rst_core_n falls, and each word of a backdoor write burst whose
-status beat the host has not received when rst_host_n or rst_core_n falls.
+rst_emu_n or rst_core_n falls or at the three edges after it, and each word
+of a backdoor write burst whose status beat the host has not received when
+rst_host_n or rst_core_n falls.
 A cut write may or may not reach its word, each word on its own, and a write
 that is not cut takes effect. A word holds the value of the last write to it
 that took effect, or the value that it held before its first write when none

@@ -42,8 +42,9 @@ a bank is a 2 x 2 block of macros. Throughput does not depend on SLICES.
 Each port gets one access every two core cycles at any size.
 
 At SLICES = 3 the row size is not a power of two, and the row division in
-the address unit becomes a division by 192. Only SLICES = 4 is timed and
-signed off.
+the address unit becomes a division by 192. SLICES = 4 (releases 1.0 to
+1.2) and SLICES = 2 (release 1.3) are timed and signed off. SLICES = 3 is
+accepted but neither timed nor signed off.
 
 Descriptors
 ~~~~~~~~~~~
@@ -366,8 +367,9 @@ a burst is never throttled by the crossing.
 
 The ring node holds the descriptor request stable, raises a request that the
 core synchronizes, and the core copies the data and answers with an
-acknowledge that the ring synchronizes back. An access takes about three
-ring cycles.
+acknowledge that the ring synchronizes back. The four phases, with a
+synchronizer each way, keep busy high for about seven ring cycles. The
+bound is given in Busia-BAE interface, section Ring.
 
 Every ring hop carries a header flag with its flit (``ring_in_header``,
 ``ring_out_header``), and the node frames packets by it alone. A header
@@ -481,11 +483,11 @@ any reset is low.
 
 After a reset that reaches clk_emu or clk_core, emu_req_ready rises once
 the phase is known. After rst_core_n the core copy is released 4 core edges
-after the pin (2 clk_emu cycles) and the toggle bit 4 clk_emu edges after
-the pin,
-the first toggle change is seen within one more clk_emu cycle, and
-emu_req_ready follows one edge later. That is about 6 clk_emu cycles,
-inside the 8 that the interface specification allows.
+after the pin (2 clk_emu cycles). The toggle bit leaves reset at the fourth
+clk_emu edge after rst_core_n rises and changes at the fifth, the core sets
+the phase at the sixth, emu_req_ready rises after the seventh, and the first
+request is taken at the eighth. That is the eighth edge that the interface
+specification allows, with no edge to spare.
 
 Protocol models
 ---------------
