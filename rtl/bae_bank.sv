@@ -3,9 +3,10 @@
 // macros, and a backdoor read fires only if the access is admitted in the
 // cycle before that edge. A bank that read at the last edge ORs its data into
 // its window half of the read chain that passes through it, and the chain
-// leaves the bank unchanged otherwise. Design write-backs take their row
-// straight from the merged rows, while a backdoor write-back writes a copy of
-// its row that the bank captured from the merged rows one edge earlier.
+// leaves the bank unchanged otherwise. Design write-backs and early backdoor
+// write-backs take their row straight from the merged rows, while a backdoor
+// write-back held back to the H edge writes a copy of its row that the bank
+// captured from the merged rows one edge earlier.
 module bae_bank #(
   parameter int SLICES = 4
 ) (

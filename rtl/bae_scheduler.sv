@@ -1,10 +1,12 @@
 // Before every core edge the scheduler works out what each bank registers for
-// its operation at the next edge, which is the design read ahead of a D edge,
-// and the write-backs and the waiting backdoor access ahead of an H edge. A
-// backdoor access is admitted in the cycle before its read edge, from
-// registers only. It must not meet a write-back of another row in its banks,
-// and if it writes, no bank that it writes back may be written back by the
-// design access that reads one edge later.
+// its operation at the next edge. Ahead of a D edge that is the design read
+// and, when the design read uses none of its banks, the write-back of the
+// backdoor access in the merged rows. Ahead of an H edge it is the design
+// write-backs, the backdoor write-backs held back by a design read, and the
+// waiting backdoor access, which is admitted in the cycle before its read edge
+// from registers only. That access must not meet a write-back of another row
+// in its banks, and if it writes, no bank that it writes back may be written
+// back by the design access that reads one edge later.
 module bae_scheduler (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -24,7 +26,7 @@ module bae_scheduler (
   input  logic [1:0][7:0]       backdoor_row,
   input  logic [1:0]            backdoor_use,
 
-  // row engine window stage: design write-backs
+  // row engine window stage: design write-backs, early backdoor write-backs
   input  logic                  window_valid,
   input  logic                  window_backdoor,
   input  logic                  window_write_back,
@@ -32,7 +34,7 @@ module bae_scheduler (
   input  logic [1:0][7:0]       window_row,
   input  logic [1:0]            window_use,
 
-  // row engine merged stage: backdoor write-backs
+  // row engine merged stage: held-back backdoor write-backs
   input  logic                  merged_valid,
   input  logic                  merged_backdoor,
   input  logic                  merged_write_back,
@@ -58,6 +60,9 @@ module bae_scheduler (
   logic             backdoor_write_slot;
   logic             backdoor_capture_slot;
   logic [7:0]       bank_conflict;
+  logic             early_access;
+  logic [7:0]       early_write;
+  logic [7:0]       early_write_q;
   logic             candidate_q;
   logic             conflict_q;
   logic             design_clash;
@@ -67,6 +72,19 @@ module bae_scheduler (
   assign backdoor_write_slot = mid_cycle_next & merged_valid & merged_backdoor & merged_write_back;
   assign backdoor_capture_slot = ~mid_cycle_next & window_valid & window_backdoor & window_write_back;
 
+  // A backdoor write-back goes early to both banks of its access or to
+  // neither, so that a core reset never falls between its two halves.
+  always_comb begin
+    early_access = backdoor_capture_slot;
+    for (int j = 0; j < 2; j++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (window_use[j] && design_read_slot && design_use[h] && design_bank[h] == window_bank[j]) begin
+          early_access = 1'b0;
+        end
+      end
+    end
+  end
+
   // per-bank commands
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -75,18 +93,22 @@ module bae_scheduler (
       logic [1:0] history_hit;
       logic [1:0] candidate_hit;
       logic [1:0] capture_hit;
+      logic       late_write;
       logic [7:0] write_row;
       logic [7:0] candidate_row;
 
       for (int j = 0; j < 2; j++) begin
         design_hit[j] = design_read_slot & design_use[j] & (design_bank[j] == 3'(b));
         write_hit[j] = design_write_slot & window_use[j] & (window_bank[j] == 3'(b));
-        history_hit[j] = backdoor_write_slot & merged_use[j] & (merged_bank[j] == 3'(b));
+        history_hit[j] = backdoor_write_slot & merged_use[j] & (merged_bank[j] == 3'(b)) & ~early_write_q[b];
         candidate_hit[j] = mid_cycle_next & backdoor_valid & backdoor_use[j] & (backdoor_bank[j] == 3'(b));
         capture_hit[j] = backdoor_capture_slot & window_use[j] & (window_bank[j] == 3'(b));
       end
 
-      // design write-backs come from the merged row, backdoor ones from the bank's copy of it
+      early_write[b] = |capture_hit & early_access;
+      late_write = |write_hit | |history_hit;
+
+      // H-edge write-backs: design ones from the merged row, backdoor ones from the bank's copy of it
       if (write_hit[0]) begin
         write_row = window_row[0];
         command_source[b] = 2'b00;
@@ -104,22 +126,25 @@ module bae_scheduler (
       candidate_row = candidate_hit[0] ? backdoor_row[0] : backdoor_row[1];
 
       command_read[b] = |design_hit;
-      command_write[b] = |write_hit | |history_hit;
+      command_write[b] = late_write | early_write[b];
+      if (early_write[b]) command_source[b] = capture_hit[0] ? 2'b00 : 2'b01;
 
       // A backdoor half whose row is written back at its read edge skips the
       // read and takes the row from the history.
-      command_backdoor_read[b] = |candidate_hit & ~command_write[b];
-      bank_conflict[b] = |candidate_hit & command_write[b] & (write_row != candidate_row);
+      command_backdoor_read[b] = |candidate_hit & ~late_write;
+      bank_conflict[b] = |candidate_hit & late_write & (write_row != candidate_row);
       command_read_half[b] = design_hit[1] | candidate_hit[1];
 
-      // A backdoor write-back is two edges behind its merged row, so the bank
-      // captures its half at the edge in between.
+      // A held-back backdoor write-back is two edges behind its merged row, so
+      // the bank captures its half at the edge in between, early or not.
       command_capture[b] = |capture_hit;
       command_capture_half[b] = capture_hit[1];
 
-      if (design_read_slot) begin
+      if (early_write[b]) begin
+        command_address[b] = capture_hit[0] ? window_row[0] : window_row[1];
+      end else if (design_read_slot) begin
         command_address[b] = design_hit[0] ? design_row[0] : design_row[1];
-      end else if (command_write[b]) begin
+      end else if (late_write) begin
         command_address[b] = write_row;
       end else begin
         command_address[b] = candidate_row;
@@ -132,9 +157,11 @@ module bae_scheduler (
     if (!reset_n) begin
       candidate_q <= 1'b0;
       conflict_q <= 1'b0;
+      early_write_q <= '0;
     end else begin
       candidate_q <= mid_cycle_next & backdoor_valid;
       conflict_q <= |bank_conflict;
+      early_write_q <= early_write;
     end
   end
 
