@@ -355,6 +355,17 @@ bench-search: $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/design.json
 	@mkdir -p build/bench_search
 	python3 scripts/bench_runs.py --search --build build/bench_search --jobs $(THREADS) --out build/bench_search/results.csv
 
+# Backdoor burst rates with the design side idle, at every width over 2, 4 and 8 banks, in the sources of
+# releases 1.1 (909 ps), 1.2 (833 ps) and 1.3 (two slices) and at SLICES = 3 (scripts/bench_runs.py --rate)
+RATE_S3 := build/rate_s3/src
+.PHONY: rate-sweep
+rate-sweep: $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/design.json $(S2_SOURCE)/design.json
+	python3 scripts/eco_source.py $(ECO_PATCH) $(RATE_S3)
+	python3 scripts/slices_source.py $(RATE_S3) --slices 3
+	@mkdir -p build/rate_sweep
+	python3 scripts/bench_runs.py --rate --configs 1.1,1.2,1.3,s3 --config s3=$(RATE_S3)/design.json \
+		--build build/rate_sweep --jobs $(THREADS) --out build/rate_sweep/rates.csv
+
 # Checks
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	$(call check_floorplan,$(BUILD)/2_floorplan.odb,floorplan)
@@ -396,7 +407,7 @@ gate-selftest:
 
 # The landing check
 test: function route gate gate-selftest check-floorplan early checks-ci equiv $(ECO)-function grade-function \
-	$(S2)-function model-test mutant-proof bench-seeds
+	$(S2)-function model-test mutant-proof bench-seeds rate-sweep
 
 # Worst setup path of the function beside the worst of all, at each corner, on
 # sign-off's parasitics of the layout (PATHS_DEF) in OpenROAD

@@ -323,7 +323,7 @@ index 762124f..ae9e777 100644
  
    task automatic drive(bit taken_or_free);
 diff --git a/tb/bae_model.sv b/tb/bae_model.sv
-index 5ccbd11..2da4799 100644
+index 541fb0a..f42730f 100644
 --- a/tb/bae_model.sv
 +++ b/tb/bae_model.sv
 @@ -19,6 +19,10 @@ package bae_model_pkg;
@@ -623,7 +623,7 @@ index ff83bef..2da3041 100644
        endcase
        results[call.id] = call;
 diff --git a/tb/bae_tb.sv b/tb/bae_tb.sv
-index be4a80b..15b74d5 100644
+index 0483b24..fc35634 100644
 --- a/tb/bae_tb.sv
 +++ b/tb/bae_tb.sv
 @@ -528,6 +528,8 @@ module bae_tb;
@@ -635,7 +635,7 @@ index be4a80b..15b74d5 100644
    endtask
  
    task automatic run_for(realtime length);
-@@ -907,6 +909,250 @@ module bae_tb;
+@@ -1111,6 +1113,250 @@ module bae_tb;
      end
    endtask
  
@@ -886,7 +886,7 @@ index be4a80b..15b74d5 100644
    task automatic test_workload();
      int widths [3] = '{8, 32, 128};
      int counts [3];
-@@ -1000,6 +1246,9 @@ module bae_tb;
+@@ -1328,6 +1574,9 @@ module bae_tb;
          int p;
          u_ring.read_register(REG_CONFIG, value);
          if (value !== {16'd0, 8'd8, 8'(model.slices)}) fail($sformatf("CONFIG reads %h", value));
@@ -896,7 +896,7 @@ index be4a80b..15b74d5 100644
          p = $urandom_range(model.plan.size() - 1);
          u_ring.read_descriptor(model.plan[p].memory, descriptor);
          if (descriptor !== model.descriptors[model.plan[p].memory])
-@@ -1309,7 +1558,7 @@ module bae_tb;
+@@ -1641,7 +1890,7 @@ module bae_tb;
      u_ring.write_register(REG_DESC_DATA_LOW, 32'h1234_5678);
      u_ring.write_register(REG_DESC_DATA_HIGH, 32'h9ABC_DEF0);
      for (int k = 0; k < 7; k++) begin
@@ -905,7 +905,7 @@ index be4a80b..15b74d5 100644
        u_ring.read_register(addresses[k], value);
        u_ring.write_register(addresses[k], 32'hFFFF_FFFF);
      end
-@@ -1324,6 +1573,26 @@ module bae_tb;
+@@ -1656,6 +1905,26 @@ module bae_tb;
      if (value !== 32'h9ABC_DEF0) fail($sformatf("DESC_DATA_HIGH reads %h", value));
      check_errors("after unmapped addresses");
  
@@ -932,7 +932,7 @@ index be4a80b..15b74d5 100644
      // Sticky bits clear only where a one is written
      u_emu.push(1'b0, 1, 64);
      void'(u_host.read_burst(2, 8, 1));
-@@ -1455,6 +1724,7 @@ module bae_tb;
+@@ -1787,6 +2056,7 @@ module bae_tb;
  
      // Reset start swept over the core cycles of a design access
      design_sweep(RESET_EMU, 1, 120);
@@ -940,7 +940,7 @@ index be4a80b..15b74d5 100644
      check_storage("after emulation resets");
      check_errors("after emulation resets");
    endtask
-@@ -1479,6 +1749,7 @@ module bae_tb;
+@@ -1811,6 +2081,7 @@ module bae_tb;
      run_for(200ns);
      quiesce();
      resync();
@@ -948,7 +948,7 @@ index be4a80b..15b74d5 100644
      check_storage("after a core reset in design writes");
  
      // A core reset in a host write burst whose data beats look like commands; the held beat must be discarded
-@@ -1589,6 +1860,7 @@ module bae_tb;
+@@ -1948,6 +2219,7 @@ module bae_tb;
  
      // Reset start swept over the host cycles of a data beat
      backdoor_sweep(RESET_HOST, 7, 16, 2.5);
@@ -956,7 +956,7 @@ index be4a80b..15b74d5 100644
      check_storage("after host resets");
      check_errors("after host resets");
    endtask
-@@ -1702,6 +1974,7 @@ module bae_tb;
+@@ -2061,6 +2333,7 @@ module bae_tb;
      if (u_ring.own_answered != answered_before + 1)
        fail($sformatf("%0d responses to a cut request and a whole one", u_ring.own_answered - answered_before));
  

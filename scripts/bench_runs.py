@@ -11,6 +11,10 @@
            on three damaged copies of it, which must fail
 --signoff  runs the twelve plusargs of each configuration's design.json as
            sign-off does (+verilator+seed+1), from the start given by --start
+--rate     runs the bench's rate_sweep test at every width from 1 to 128 over
+           2, 4 and 8 banks, backdoor write and read bursts with the design
+           side idle, each of which fails below 97% of its bound, and writes
+           one row a direction to --out
 
 --config NAME=PATH adds a configuration or points one at other sources (a
 scratch copy with a mutant, say), and --configs limits a run to some of them.
@@ -35,6 +39,7 @@ CONFIGS = {
     "1.0": "design.json",
     "1.1": "build/bae_eco1/src/design.json",
     "1.2": "build/bae_1200/src/design.json",
+    "1.3": "build/bae_s2/src/design.json",
 }
 MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_64x64.v", "tb/models/asap7_cells.v"]
 RESET_TESTS = ["reset_emu", "reset_core", "reset_host", "reset_ring", "reset_all"]
@@ -162,6 +167,51 @@ def run_all(runs, folder, jobs):
     return results
 
 
+def rate_runs(configs):
+    return [(config, f"+test=rate_sweep +rate_width={width} +rate_fold={fold}", "zero", 1)
+            for config in configs for fold in (1, 2, 3) for width in range(1, 129)]
+
+
+RATE_LINE = re.compile(r"^RATE +(write|read) slices (\d+) banks (\d+) width (\d+) depth (\d+) per_kslot (\d+) "
+                       r"bound (\d+)$")
+
+
+def rate_rows(results, folder):
+    """The RATE lines of each run; a passing run without both of them fails"""
+    rows = []
+    checked = []
+    for config, test, start, seed, status, reason in results:
+        label = "".join(arg.lstrip("+").replace("=", "") for arg in test.split())
+        found = []
+        with open(os.path.join(folder, config, "runs", f"{config}.{label}.{start}.{seed}.log"), errors="replace") as log:
+            for line in log:
+                match = RATE_LINE.match(line.strip())
+                if match:
+                    found.append((config,) + match.groups())
+        if status == "pass" and sorted(row[1] for row in found) != ["read", "write"]:
+            status, reason = "FAIL", "no RATE line for each direction"
+        rows += found
+        checked.append((config, test, start, seed, status, reason))
+    return rows, checked
+
+
+def rate_summary(rows, results):
+    worst = {}
+    for config, kind, slices, banks, width, depth, rate, bound in rows:
+        key = (config, kind, int(banks))
+        share = int(rate) / int(bound)
+        if key not in worst or share < worst[key][0]:
+            worst[key] = (share, width, rate, bound, slices)
+    for (config, kind, banks), (share, width, rate, bound, slices) in sorted(worst.items()):
+        print(f"{config} SLICES={slices} {kind:<5} {banks} banks: lowest {share:.3f} of the bound, "
+              f"{rate} of {bound} at W = {width}")
+    failed = [row for row in results if row[4] != "pass"]
+    for config, test, start, seed, status, reason in failed:
+        print(f"{config} {test}: {reason}")
+    print(f"bench_runs: {len(results)} rate runs, {len(results) - len(failed)} passed, {len(failed)} failed")
+    return len(failed)
+
+
 def signoff_runs(configs, start):
     return [(config, plusargs, start, 1) for config in configs for plusargs in design(config)["bench"]["plusargs"]]
 
@@ -243,6 +293,7 @@ def main():
     group.add_argument("--list")
     group.add_argument("--model", action="store_true")
     group.add_argument("--signoff", action="store_true")
+    group.add_argument("--rate", action="store_true")
     parser.add_argument("--build", required=True)
     parser.add_argument("--config", action="append", default=[], metavar="NAME=PATH")
     parser.add_argument("--configs", help="comma-separated configurations to run")
@@ -267,9 +318,19 @@ def main():
         runs = search_runs(configs, arguments.seeds)
     elif arguments.signoff:
         runs = signoff_runs(configs, arguments.start)
+    elif arguments.rate:
+        runs = rate_runs(configs)
     else:
         runs = list_runs(arguments.list)
     results = run_all(runs, arguments.build, arguments.jobs)
+    if arguments.rate:
+        rows, results = rate_rows(results, arguments.build)
+        if arguments.out:
+            with open(arguments.out, "w") as target:
+                target.write("config,direction,slices,banks,width,depth,per_kslot,bound\n")
+                for row in rows:
+                    target.write(",".join(row) + "\n")
+        sys.exit(1 if rate_summary(rows, results) else 0)
     if arguments.out:
         with open(arguments.out, "w") as target:
             target.write("config,test,start,seed,verdict,first_error\n")

@@ -527,6 +527,12 @@ package bae_model_pkg;
       return '0;
     endfunction
 
+    // Frees every bank row for a new plan. The stored words stay as they are.
+    function void release_plan();
+      foreach (row_used[g]) row_used[g] = 1'b0;
+      plan.delete();
+    endfunction
+
     function void plan_memory(int memory, owner_t owner);
       plan_entry_t entry;
       entry.memory = memory;

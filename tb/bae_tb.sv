@@ -703,6 +703,79 @@ module bae_tb;
     end
   endtask
 
+  // Design reads of index 0 in every clk_emu cycle while feed_memory is set
+  int feed_memory = -1;
+
+  initial begin : design_read_feed
+    forever begin
+      @(posedge clk_emu);
+      if (feed_memory >= 0 && u_emu.requests.size() < 2) u_emu.push(1'b0, feed_memory, 0);
+    end
+  end
+
+  // Straddling words of a memory whose low half lies in the given bank
+  function automatic void straddling_words(int memory, int bank, ref longint indices [$]);
+    indices.delete();
+    for (longint i = 0; i < model.depth(memory); i++) begin
+      int low;
+      int high;
+      word_banks(memory, i, low, high);
+      if (high >= 0 && low == bank) indices.push_back(i);
+    end
+  endfunction
+
+  // One-word writes to straddling words, with the design side reading one bank of their pair in every cycle. The
+  // reset of write k falls k core cycles after its data beat is taken. The sweep stops at the first write whose
+  // status beat arrives before its reset, so it spans the path from beat to banks without knowing its length.
+  task automatic straddle_sweep(int host_memory, longint indices [$], int design_memory);
+    int ids [$];
+    int swept;
+    bit outran;
+    feed_memory = design_memory;
+    swept = 0;
+    outran = 1'b0;
+    while (swept < indices.size() && !outran) begin
+      logic [127:0] words [$];
+      int id;
+      host_idle();
+      words.push_back(random_word());
+      id = u_host.write_burst(host_memory, indices[swept], words);
+      do begin
+        @(posedge clk_host);
+        #0.05;
+      end while (u_host.beats.size() > 0);
+      #(swept * period_ns + 0.15);
+      minimum_resets(RESET_CORE);
+      recover(RESET_CORE);
+      outran = !u_host.commands[id].aborted;
+      swept++;
+    end
+    if (!outran)
+      fail($sformatf("all %0d writes to memory %0d were cut, so the sweep may end short of the banks", swept,
+                     host_memory));
+
+    // Old or new word, never a mix
+    host_idle();
+    foreach (indices[k]) if (k < swept) ids.push_back(u_host.read_burst(host_memory, indices[k], 1));
+    host_idle();
+    foreach (ids[k]) begin
+      candidate_t values [$];
+      if (u_host.commands[ids[k]].aborted || u_host.commands[ids[k]].received.size() != 1) begin
+        fail($sformatf("memory %0d index %0d was not read back", host_memory, indices[k]));
+        continue;
+      end
+      model.possible(host_memory, indices[k], values);
+      if (!model.among(u_host.commands[ids[k]].received[0], values, width_mask(model.width(host_memory))))
+        fail($sformatf("memory %0d index %0d torn by a core reset %0d core cycles after its data beat", host_memory,
+                       indices[k], k));
+      model.adopt(host_memory, indices[k], u_host.commands[ids[k]].received[0]);
+    end
+    $display("%t note: %0d reset offsets in memory %0d with design reads in memory %0d", $realtime, swept,
+             host_memory, design_memory);
+    feed_memory = -1;
+    design_idle();
+  endtask
+
   // Descriptor write whose command starts just before a reset; returns the old entry and the one written
   task automatic descriptor_under_reset(int memory, logic [3:0] which, int ring_cycles, output logic [63:0] prior,
                                         output logic [63:0] after);
@@ -879,6 +952,137 @@ module bae_tb;
     host_idle();
   endtask
 
+  // First word of a memory that lies within one row
+  function automatic longint single_row_word(int memory);
+    for (longint i = 0; i < model.depth(memory); i++) begin
+      int low;
+      int high;
+      word_banks(memory, i, low, high);
+      if (high < 0) return i;
+    end
+    return -1;
+  endfunction
+
+  // Design stream first, then the backdoor writes behind it. Every eighth slot reads the design word instead of
+  // writing it, so that one backdoor slot is left free of design write-backs just ahead of the next design write.
+  // A backdoor write admitted there must still come out whole. We stop the stream after 400 ns, because the
+  // backdoor may yield to it for as long as it lasts.
+  task automatic backdoor_writes_under_stream(int design_memory, longint design_index, int host_memory,
+                                              longint indices [$]);
+    longint target;
+    bit queued;
+    int slot;
+    realtime stop;
+    target = u_emu.accepted + 1;
+    queued = 1'b0;
+    slot = 0;
+    stop = $realtime + 400ns;
+    while ($realtime < stop) begin
+      if (u_emu.requests.size() < 4) begin
+        if (slot % 8 == 7) u_emu.push(1'b0, design_memory, design_index);
+        else u_emu.push(1'b1, design_memory, design_index, random_word());
+        slot++;
+      end
+      if (!queued && u_emu.accepted >= target) begin
+        foreach (indices[k]) begin
+          logic [127:0] words [$];
+          words.push_back(random_word());
+          void'(u_host.write_burst(host_memory, indices[k], words));
+        end
+        queued = 1'b1;
+      end
+      @(posedge clk_emu);
+    end
+    design_idle();
+    host_idle();
+
+    // Every status beat came back, so each word must hold its new value
+    u_emu.push(1'b0, design_memory, design_index);
+    foreach (indices[k]) void'(u_host.read_burst(host_memory, indices[k], 1));
+    design_idle();
+    host_idle();
+  endtask
+
+  // Single-word backdoor writes to other rows of the design word's bank while the design side writes that word in
+  // every cycle. Some of them straddle into the bank from the bank before it and the others start in it.
+  task automatic bank_written_every_cycle(int design_memory, longint design_index, int host_memory);
+    int bank;
+    int design_high;
+    int rows [$];
+    longint from_below [$];
+    longint from_bank [$];
+    longint indices [$];
+    if (design_index < 0) begin
+      fail($sformatf("memory %0d has no word within one row", design_memory));
+      return;
+    end
+    word_banks(design_memory, design_index, bank, design_high);
+    begin
+      int low;
+      int high;
+      word_rows(design_memory, design_index, low, high);
+      rows.push_back(low);
+      rows.push_back(high);
+    end
+
+    // Words beside the design word's rows
+    for (longint i = 0; i < model.depth(host_memory); i++) begin
+      int low;
+      int high;
+      word_rows(host_memory, i, low, high);
+      if (low inside {rows} || high inside {rows}) continue;
+      word_banks(host_memory, i, low, high);
+      if (high == bank) from_below.push_back(i);
+      else if (low == bank) from_bank.push_back(i);
+    end
+    if (from_below.size() < 3 || from_bank.size() < 3)
+      fail($sformatf("memory %0d has %0d words straddling into bank %0d and %0d starting in it, too few",
+                     host_memory, from_below.size(), bank, from_bank.size()));
+    while (indices.size() < 12 && (from_below.size() > 0 || from_bank.size() > 0)) begin
+      if (from_below.size() > 0) indices.push_back(from_below.pop_front());
+      if (from_bank.size() > 0) indices.push_back(from_bank.pop_front());
+    end
+
+    backdoor_writes_under_stream(design_memory, design_index, host_memory, indices);
+    $display("%t note: %0d backdoor writes in bank %0d beside design writes in every cycle", $realtime,
+             indices.size(), bank);
+  endtask
+
+  // Words of a memory whose window runs from one given bank into another
+  function automatic void words_between(int memory, int low_bank, int high_bank, ref longint indices [$]);
+    indices.delete();
+    for (longint i = 0; i < model.depth(memory); i++) begin
+      int low;
+      int high;
+      word_banks(memory, i, low, high);
+      if (low == low_bank && high == high_bank) indices.push_back(i);
+    end
+  endfunction
+
+  // The design word straddles from the bank below into the given bank, and the backdoor words straddle from the
+  // bank above into it. Only the two upper halves share a bank, so the clash between them is the one thing that
+  // must hold these backdoor writes back.
+  task automatic upper_halves_written_every_cycle(int design_memory, int host_memory, int bank);
+    int below;
+    int above;
+    longint design_words [$];
+    longint indices [$];
+    below = (bank + BANKS - 1) % BANKS;
+    above = (bank + 1) % BANKS;
+    words_between(design_memory, below, bank, design_words);
+    words_between(host_memory, above, bank, indices);
+    if (design_words.size() == 0 || indices.size() < 4) begin
+      fail($sformatf("memories %0d and %0d have %0d and %0d words with upper halves in bank %0d, clash not checked",
+                     design_memory, host_memory, design_words.size(), indices.size(), bank));
+      return;
+    end
+    while (indices.size() > 8) void'(indices.pop_back());
+
+    backdoor_writes_under_stream(design_memory, design_words[0], host_memory, indices);
+    $display("%t note: %0d backdoor writes meeting design writes only in the upper half in bank %0d", $realtime,
+             indices.size(), bank);
+  endtask
+
   // Every width from 1 to 128 on the same rows, written and read through both ports. Write words carry random
   // bits above the width, and each word is read with its neighbours.
   task automatic width_sweep(int memory);
@@ -986,6 +1190,130 @@ module bae_tb;
     $display("FIGURE read_latency_emu_cycles %0d", u_emu.largest_latency);
     check_storage("after the workload");
     check_errors("after the workload");
+
+    // Backdoor write bursts at fold 2, on storage planned afresh
+    model.release_plan();
+    backdoor_rate_bursts();
+  endtask
+
+  // Write bursts of n and n / 2 words into a memory that fills all 256 rows of two banks, the design side idle.
+  // We take the rate from the difference of the two durations, so that the command and status latency cancels.
+  task automatic backdoor_rate_bursts();
+    int widths [2] = '{100, 127};
+    real host_period_ns = 2.5;
+
+    for (int w = 0; w < 2; w++) begin
+      int memory;
+      int width;
+      int per_beat;
+      int depth;
+      int ids [2];
+      descriptor_t entry;
+      realtime durations [2];
+      real slots;
+      real rate;
+      real bound;
+      bit measured;
+
+      // Memory over banks 4w and 4w + 1
+      memory = 10 + w;
+      width = widths[w];
+      per_beat = words_per_beat(width);
+      depth = 512 * model.row_bits / width;
+      if (depth > 4000) depth = 4000;
+      define_memory(memory, width, depth, 1, OWNER_HOST, 4 * w);
+      entry = model.descriptors[memory];
+      if (!model.described[memory] || model.depth(memory) != depth || entry.base_row != 0) begin
+        fail($sformatf("memory %0d (W = %0d, %0d words) is not placed from bank row 0, rate not measured", memory,
+                       width, depth));
+        continue;
+      end
+
+      // Long burst, then short burst
+      for (int b = 0; b < 2; b++) begin
+        logic [127:0] words [$];
+        for (int i = 0; i < (b == 0 ? depth : depth / 2); i++) words.push_back(random_word());
+        ids[b] = u_host.write_burst(memory, 0, words);
+        host_command(ids[b]);
+      end
+
+      measured = 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        if (!u_host.commands[ids[b]].done || u_host.commands[ids[b]].aborted ||
+            u_host.commands[ids[b]].status !== STATUS_DONE) measured = 1'b0;
+        durations[b] = u_host.commands[ids[b]].finished;
+        durations[b] -= u_host.commands[ids[b]].started;
+      end
+      slots = (durations[0] - durations[1]) / (2.0 * period_ns * 1ns);
+      if (!measured || slots <= 0.0) begin
+        fail($sformatf("write bursts of memory %0d did not complete in order, rate not measured", memory));
+        continue;
+      end
+
+      rate = (depth - depth / 2) * 1000.0 / slots;
+      bound = per_beat * 2.0 * period_ns * 1000.0 / host_period_ns;
+      if (bound > 1000.0) bound = 1000.0;
+      $display("RATE backdoor_write_fold2_w%0d_per_kslot %0d bound %0d", width, $rtoi(rate), $rtoi(bound));
+      if (rate < 0.97 * bound)
+        fail($sformatf("backdoor write rate at W = %0d and %0d slices is %0d per 1,000 slots, below 97%% of %0d",
+                       width, model.slices, $rtoi(rate), $rtoi(bound)));
+
+      void'(u_host.read_burst(memory, 0, depth));
+      host_idle();
+    end
+
+    check_errors("after the rate bursts");
+  endtask
+
+  // One width and fold of the rate sweep (+rate_width, +rate_fold): write bursts of n and n / 2 words, then
+  // read bursts of the same, into a memory that fills its banks, with the design side idle. It is no run
+  // of the sign-off; scripts/bench_runs.py --rate runs it over every width and fold.
+  task automatic test_rate_sweep();
+    int width;
+    int fold_field;
+    int depth;
+    real host_period_ns = 2.5;
+    real bound;
+
+    if (!$value$plusargs("rate_width=%d", width) || !$value$plusargs("rate_fold=%d", fold_field)
+        || width < 1 || width > 128 || fold_field < 1 || fold_field > 3) begin
+      fail("rate_sweep needs +rate_width=1..128 and +rate_fold=1..3");
+      return;
+    end
+    depth = 256 * (1 << fold_field) * model.row_bits / width;
+    if (depth > 4000) depth = 4000;
+    define_memory(10, width, depth, fold_field, OWNER_HOST, 0);
+    bound = words_per_beat(width) * 2.0 * period_ns * 1000.0 / host_period_ns;
+    if (bound > 1000.0) bound = 1000.0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      int ids [2];
+      realtime durations [2];
+      real slots;
+      real rate;
+      for (int b = 0; b < 2; b++) begin
+        if (kind == 0) begin
+          logic [127:0] words [$];
+          for (int i = 0; i < (b == 0 ? depth : depth / 2); i++) words.push_back(random_word());
+          ids[b] = u_host.write_burst(10, 0, words);
+        end else begin
+          ids[b] = u_host.read_burst(10, 0, b == 0 ? depth : depth / 2);
+        end
+        host_command(ids[b]);
+        if (!u_host.commands[ids[b]].done || u_host.commands[ids[b]].aborted ||
+            u_host.commands[ids[b]].status !== STATUS_DONE) fail("rate_sweep burst did not complete");
+        durations[b] = u_host.commands[ids[b]].finished;
+        durations[b] -= u_host.commands[ids[b]].started;
+      end
+      slots = (durations[0] - durations[1]) / (2.0 * period_ns * 1ns);
+      rate = slots > 0.0 ? (depth - depth / 2) * 1000.0 / slots : 0.0;
+      $display("RATE %s slices %0d banks %0d width %0d depth %0d per_kslot %0d bound %0d", kind == 0 ? "write" : "read",
+               model.slices, 1 << fold_field, width, depth, $rtoi(rate), $rtoi(bound));
+      if (rate < 0.97 * bound)
+        fail($sformatf("backdoor %s rate at W = %0d over %0d banks is %0d per 1,000 slots, below 97%% of %0d",
+                       kind == 0 ? "write" : "read", width, 1 << fold_field, $rtoi(rate), $rtoi(bound)));
+    end
+    check_errors("after the rate sweep");
   endtask
 
   // Register reads beside random traffic, while reading_registers is set
@@ -1158,10 +1486,12 @@ module bae_tb;
     host_idle();
 
     // A design word of memory 15 (two banks) against backdoor words of memory 14 (eight banks). Straddling
-    // design words from an even and from an odd row between them meet every pairing of window halves.
+    // design words from an even and from an odd row between them meet every pairing of window halves. Memory 16
+    // (two banks, one above memory 15) meets memory 15 in one bank only.
     define_memory(14, 96, 96, 3, OWNER_HOST, 0);
     define_memory(15, 96, 16, 1, OWNER_HOST, 2);
-    for (int memory = 14; memory <= 15; memory++) begin
+    define_memory(16, 96, 64, 1, OWNER_HOST, 3);
+    for (int memory = 14; memory <= 16; memory++) begin
       words.delete();
       for (int i = 0; i < model.depth(memory); i++) words.push_back(random_word());
       void'(u_host.write_burst(memory, 0, words));
@@ -1177,6 +1507,8 @@ module bae_tb;
       bank_shared_rows(15, even_word, 14);
       bank_shared_rows(15, odd_word, 14);
       bank_busy_beside(15, even_word, 14);
+      bank_written_every_cycle(15, single_row_word(15), 14);
+      upper_halves_written_every_cycle(15, 16, 3);
     end
 
     check_storage("after ordering");
@@ -1535,6 +1867,33 @@ module bae_tb;
     // Reset start swept over a design access and over a backdoor data beat
     design_sweep(RESET_CORE, 1, 120);
     backdoor_sweep(RESET_CORE, 7, 16, period_ns);
+
+    // Core reset in straddling backdoor writes, the design side reading their low bank and then their high bank
+    begin
+      int pair;
+      longint indices [$];
+      logic [127:0] fill [$];
+      pair = $urandom_range(BANKS - 1);
+      define_memory(20, 100, 96 * model.slices, 1, OWNER_HOST, pair);
+      define_memory(21, 64, 2, 1, OWNER_DESIGN, pair);
+      define_memory(22, 64, 2, 1, OWNER_DESIGN, (pair + 1) % BANKS);
+      for (int memory = 20; memory <= 22; memory++) begin
+        fill.delete();
+        for (int i = 0; i < model.depth(memory); i++) fill.push_back(random_word());
+        void'(u_host.write_burst(memory, 0, fill));
+      end
+      host_idle();
+      for (int memory = 21; memory <= 22; memory++) begin
+        int low;
+        int high;
+        word_banks(memory, 0, low, high);
+        if (low != (pair + memory - 21) % BANKS || high >= 0)
+          fail($sformatf("memory %0d index 0 is not in bank %0d alone", memory, (pair + memory - 21) % BANKS));
+      end
+      straddling_words(20, pair, indices);
+      straddle_sweep(20, indices, 21);
+      straddle_sweep(20, indices, 22);
+    end
     check_storage("after core resets");
     check_errors("after core resets");
   endtask
@@ -1775,7 +2134,7 @@ module bae_tb;
     power_up();
     test_ready = 1'b1;
     if (!(test_name inside {"workload", "random", "ordering", "errors", "reset_emu", "reset_core", "reset_host",
-                            "reset_ring", "reset_all"})) begin
+                            "reset_ring", "reset_all", "rate_sweep"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -1851,6 +2210,14 @@ module bae_tb;
     wait (test_ready);
     if (test_name == "reset_all") begin
       test_reset_all();
+      finish_run();
+    end
+  end
+
+  initial begin : rate_sweep
+    wait (test_ready);
+    if (test_name == "rate_sweep") begin
+      test_rate_sweep();
       finish_run();
     end
   end
