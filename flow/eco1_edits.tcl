@@ -374,7 +374,7 @@ proc branch_of {inst} {
 }
 
 # The scan flop or lockup latch whose output reaches a scan input, through the
-# buffers and hold cells of the shift round
+# buffers, inverters and hold cells of repair and of the shift round
 proc scan_driver {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -394,7 +394,7 @@ proc scan_driver {iterm} {
         if {[regexp {^(SDF|DLL)} $master]} {
             return [list inst $driver]
         }
-        if {![regexp {^(BUF|HB|INV)} $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             return {}
         }
         foreach other [$driver getITerms] {
