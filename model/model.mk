@@ -8,15 +8,25 @@ MODEL_BUILD := build/model
 
 .PHONY: model model-broken
 
-# Sizes of the row pipeline model, as edits of its constants
+# Sizes of the row pipeline model, as settings of its constants
 ROW_SIZE_main :=
-ROW_SIZE_burst := -e 's/^  DESIGN_WRITES: .*/  DESIGN_WRITES: 1;/' \
-                  -e 's/^  BACKDOOR_ACCESSES: .*/  BACKDOOR_ACCESSES: 3;/'
-ROW_SIZE_wide := -e 's/^  BANKS: .*/  BANKS: 3;/' \
-                 -e 's/^  DESIGN_WRITES: .*/  DESIGN_WRITES: 1;/'
-ROW_SIZE_phase := -e 's/^  PHASE_SCENARIO: .*/  PHASE_SCENARIO: 1;/' \
-                  -e 's/^  DESIGN_WRITES: .*/  DESIGN_WRITES: 1;/'
-ROW_SIZES := main burst wide phase
+ROW_SIZE_burst := DESIGN_WRITES=1 BACKDOOR_ACCESSES=3
+ROW_SIZE_wide := BANKS=3 DESIGN_WRITES=1
+ROW_SIZE_phase := PHASE_SCENARIO=1 DESIGN_WRITES=1
+ROW_SIZE_idle := DESIGN_IDLE=1 DESIGN_WRITES=1 BACKDOOR_ACCESSES=3
+ROW_SIZES := main burst wide phase idle
+
+# A setting that matches no constant stops the build, so that a renamed
+# constant cannot leave a run at its default size.
+define set_constants
+cp $(1) $(2).tmp
+for setting in $(3); do \
+  name=$${setting%%=*}; \
+  grep -q "^  $$name: " $(2).tmp || { echo "$(1) has no constant $$name"; exit 1; }; \
+  sed -i "s/^  $$name: .*/  $$name: $${setting#*=};/" $(2).tmp; \
+done
+mv $(2).tmp $(2)
+endef
 
 model: $(MODEL_BUILD)/backdoor.pass $(foreach size,$(ROW_SIZES),$(MODEL_BUILD)/row_pipeline_$(size).pass)
 
@@ -26,7 +36,7 @@ $(MODEL_BUILD)/backdoor.m: model/backdoor.m
 
 $(MODEL_BUILD)/row_pipeline_%.m: model/row_pipeline.m
 	mkdir -p $(MODEL_BUILD)
-	sed -e '' $(ROW_SIZE_$*) $< > $@
+	$(call set_constants,$<,$@,$(ROW_SIZE_$*))
 
 # The generated verifier uses a 16-byte compare-and-swap, hence -mcx16.
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
@@ -56,22 +66,26 @@ ROW_BREAK_2 := merged row differs from the latest value
 ROW_BREAK_3 := backdoor accesses out of order
 ROW_BREAK_4 := backdoor queue drains
 ROW_BREAK_5 := write-back due on a design edge
-ROW_BREAK_EDIT_3 := -e 's/^  BACKDOOR_QUEUE: .*/  BACKDOOR_QUEUE: 2;/'
-ROW_BREAK_EDIT_5 := -e 's/^  PHASE_SCENARIO: .*/  PHASE_SCENARIO: 1;/'
+ROW_BREAK_6 := backdoor access waits for its own write-back
+ROW_BREAK_7 := write-back due on a design edge
+ROW_BREAK_8 := write-back loses an update
+ROW_BREAK_SIZE_3 := BACKDOOR_QUEUE=2
+ROW_BREAK_SIZE_5 := PHASE_SCENARIO=1
+ROW_BREAK_SIZE_6 := DESIGN_IDLE=1
 
 BACKDOOR_BREAKS := 1 2 3 4 5 6
-ROW_BREAKS := 1 2 3 4 5
+ROW_BREAKS := 1 2 3 4 5 6 7 8
 
 model-broken: $(foreach n,$(BACKDOOR_BREAKS),$(MODEL_BUILD)/broken/backdoor_$(n).fail) \
               $(foreach n,$(ROW_BREAKS),$(MODEL_BUILD)/broken/row_pipeline_$(n).fail)
 
 $(MODEL_BUILD)/broken/backdoor_%.m: model/backdoor.m
 	mkdir -p $(MODEL_BUILD)/broken
-	sed -e 's/^  BREAK: .*/  BREAK: $*;/' $< > $@
+	$(call set_constants,$<,$@,BREAK=$*)
 
 $(MODEL_BUILD)/broken/row_pipeline_%.m: model/row_pipeline.m
 	mkdir -p $(MODEL_BUILD)/broken
-	sed -e 's/^  BREAK: .*/  BREAK: $*;/' $(ROW_BREAK_EDIT_$*) $< > $@
+	$(call set_constants,$<,$@,BREAK=$* $(ROW_BREAK_SIZE_$*))
 
 $(MODEL_BUILD)/broken/%.c: $(MODEL_BUILD)/broken/%.m
 	$(RUMUR) --threads 1 --colour off --deadlock-detection off --output $@ $<

@@ -13,14 +13,26 @@ const
   HISTORY: 4;
   MERGE_AGE: 2;
   DESIGN_WRITE_AGE: 3;
+  EARLY_WRITE_AGE: 3;
   BACKDOOR_WRITE_AGE: 4;
   OLDEST_AGE: MERGE_AGE + HISTORY;
+  DESIGN_DONE_AGE: DESIGN_WRITE_AGE + 1;
   BACKDOOR_QUEUE: 1;
 
-  -- The design issues a request at every D slot. Its writes and all backdoor
-  -- accesses are limited per run to keep the state space small.
+  -- The design issues a request at every D slot unless DESIGN_IDLE is set.
+  -- Its writes and all backdoor accesses are limited per run to keep the
+  -- state space small.
   DESIGN_WRITES: 2;
   BACKDOOR_ACCESSES: 2;
+
+  -- 1 lets the design leave D slots empty. The liveness check is weaker
+  -- then, because an empty slot lets any waiting backdoor access in.
+  DESIGN_IDLE: 0;
+
+  -- 1 writes a backdoor row back early only when the design read leaves
+  -- every bank of the access free, so that a core reset can never fall
+  -- between the two halves of a word, as the RTL does. 0 decides bank by bank.
+  EARLY_WHOLE_ACCESS: 1;
 
   -- 1 starts the model just after a core reset, with the phase not yet known
   -- and possibly wrong, and lets the core correct it at any edge.
@@ -31,7 +43,10 @@ const
   -- 2 a history of three entries,
   -- 3 a blocked backdoor access lets the one behind it pass,
   -- 4 the backdoor waits while the design read for e+1 shares any bank,
-  -- 5 the backdoor is admitted before the phase is known.
+  -- 5 the backdoor is admitted before the phase is known,
+  -- 6 no early write-back, every backdoor write-back waits for e+4,
+  -- 7 the early write-back also goes to a bank that the design read uses,
+  -- 8 a held-back backdoor write-back is dropped.
   BREAK: 0;
 
 type
@@ -69,6 +84,7 @@ type
     write_second: boolean;
     writes_watched: boolean;
     skip: array [half_t] of boolean;
+    pending: array [half_t] of boolean;
     data: array [half_t] of cells_t;
     expected: array [half_t] of cells_t;
   end;
@@ -87,6 +103,7 @@ var
   design_next_valid: boolean;
   design_sequence: bit_t;
   design_writes_left: 0..DESIGN_WRITES;
+  design_read_age: 0..DESIGN_DONE_AGE;
 
   backdoor_queue: array [queue_index_t] of request_t;
   backdoor_count: queue_count_t;
@@ -139,6 +156,19 @@ begin
   return cells;
 end;
 
+-- A read uses both rows of its window, a write only the rows that its word
+-- covers.
+function request_uses(request: request_t; half: half_t): boolean;
+begin
+  return half = 0 | request.write_second | !request.write_first;
+end;
+
+function entry_uses(age: age_t; half: half_t): boolean;
+begin
+  return row_engine[age].valid
+       & (half = 0 | row_engine[age].write_second | !row_engine[age].write_first);
+end;
+
 function entry_writes_row(age: age_t; row: row_t): boolean;
 begin
   return row_engine[age].valid
@@ -151,6 +181,12 @@ begin
   return row_engine[age].valid & (row_engine[age].write_first | row_engine[age].write_second);
 end;
 
+function entry_pending(age: age_t): boolean;
+begin
+  return row_engine[age].valid
+       & (row_engine[age].pending[0] | row_engine[age].pending[1]);
+end;
+
 -- Bank reservations at one edge
 
 procedure reserve(bank: bank_t);
@@ -159,29 +195,31 @@ begin
   bank_busy[bank] := true;
 end;
 
--- Rows written back at this edge: design writes that read three edges ago and
--- backdoor writes that read four edges ago.
+-- Write-backs of an H edge: design writes that read three edges ago, and
+-- backdoor writes that read four edges ago in the banks that a design read
+-- held back.
+function due_on_h_edge(age: age_t): boolean;
+begin
+  return entry_pending(age)
+       & ((age = DESIGN_WRITE_AGE & row_engine[age].design)
+        | (age = BACKDOOR_WRITE_AGE & !row_engine[age].design));
+end;
+
+function due_row(age: age_t; row: row_t): boolean;
+begin
+  return due_on_h_edge(age)
+       & ((row_engine[age].pending[0] & row_engine[age].first_row = row)
+        | (row_engine[age].pending[1] & row_engine[age].first_row + 1 = row));
+end;
+
 function written_back_now(row: row_t): boolean;
 begin
-  return (entry_writes_row(DESIGN_WRITE_AGE, row) & row_engine[DESIGN_WRITE_AGE].design)
-       | (entry_writes_row(BACKDOOR_WRITE_AGE, row) & !row_engine[BACKDOOR_WRITE_AGE].design);
+  return exists age: age_t do due_row(age, row) endexists;
 end;
 
 function bank_written_back_now(bank: bank_t): boolean;
-var busy: boolean;
 begin
-  busy := false;
-  for row: row_t do
-    if bank_of(row) = bank & written_back_now(row) then
-      busy := true;
-    end;
-  end;
-  return busy;
-end;
-
-function any_written_back_now(): boolean;
-begin
-  return exists row: row_t do written_back_now(row) endexists;
+  return exists row: row_t do bank_of(row) = bank & written_back_now(row) endexists;
 end;
 
 -- Backdoor admission, from registers only
@@ -190,6 +228,13 @@ function request_writes_bank(request: request_t; bank: bank_t): boolean;
 begin
   return (request.write_first & bank_of(request.first_row) = bank)
        | (request.write_second & bank_of(request.first_row + 1) = bank);
+end;
+
+function request_uses_bank(request: request_t; bank: bank_t): boolean;
+begin
+  return exists half: half_t do
+           request_uses(request, half) & bank_of(request.first_row + half) = bank
+         endexists;
 end;
 
 function admissible(request: request_t): boolean;
@@ -203,10 +248,12 @@ begin
   -- A row that is being written back is taken from the history instead, but
   -- another row of that bank is a conflict.
   for half: half_t do
-    row := request.first_row + half;
-    bank := bank_of(row);
-    if bank_written_back_now(bank) & !written_back_now(row) then
-      return false;
+    if request_uses(request, half) then
+      row := request.first_row + half;
+      bank := bank_of(row);
+      if bank_written_back_now(bank) & !written_back_now(row) then
+        return false;
+      end;
     end;
   end;
 
@@ -219,16 +266,33 @@ begin
   end;
 
   if design_next_valid & BREAK = 4 then
-    for half: half_t do
-      for other: half_t do
-        if bank_of(request.first_row + half) = bank_of(design_next.first_row + other) then
-          return false;
-        end;
+    for bank: bank_t do
+      if request_uses_bank(request, bank) & request_uses_bank(design_next, bank) then
+        return false;
       end;
     end;
   end;
 
   return true;
+end;
+
+-- The refusal that the early write-back removes: another row of the bank is
+-- being written back by an earlier backdoor access.
+function waits_for_own_write_back(request: request_t): boolean;
+begin
+  return exists half: half_t do
+           request_uses(request, half)
+           & exists row: row_t do
+               row != request.first_row + half
+               & bank_of(row) = bank_of(request.first_row + half)
+               & due_row(BACKDOOR_WRITE_AGE, row)
+             endexists
+         endexists;
+end;
+
+function design_idle(): boolean;
+begin
+  return !design_next_valid & design_read_age = DESIGN_DONE_AGE;
 end;
 
 function touches_watched(first_row: first_row_t): boolean;
@@ -246,22 +310,30 @@ begin
   if request.writes_watched then
     reference := (reference + 1) % 4;
   end;
+  if design then
+    design_read_age := 0;
+  end;
 
+  undefine entry;
   entry.valid := true;
   entry.design := design;
   entry.first_row := request.first_row;
   entry.write_first := request.write_first;
   entry.write_second := request.write_second;
   entry.writes_watched := request.writes_watched;
+  entry.pending[0] := request.write_first;
+  entry.pending[1] := request.write_second;
   for half: half_t do
-    row := request.first_row + half;
-    entry.skip[half] := !design & written_back_now(row);
-    if !entry.skip[half] then
-      reserve(bank_of(row));
+    if request_uses(request, half) then
+      row := request.first_row + half;
+      entry.skip[half] := !design & written_back_now(row);
+      if !entry.skip[half] then
+        reserve(bank_of(row));
+      end;
+      -- A skipped half keeps whatever the macro held before this edge.
+      entry.data[half] := storage[row];
+      entry.expected[half] := project(reference, row);
     end;
-    -- A skipped half keeps whatever the macro held before this edge.
-    entry.data[half] := storage[row];
-    entry.expected[half] := project(reference, row);
   end;
 
   -- A read of rows without watched cells has nothing left to check.
@@ -285,16 +357,17 @@ begin
   end;
 
   for half: half_t do
-    row := row_engine[MERGE_AGE].first_row + half;
-    found := false;
-    for age: age_t do
-      if !found & age > MERGE_AGE & age <= last then
-        if entry_writes(age) then
-          if row_engine[age].first_row = row then
-            row_engine[MERGE_AGE].data[half] := row_engine[age].data[0];
-            found := true;
-          elsif row_engine[age].first_row + 1 = row then
-            row_engine[MERGE_AGE].data[half] := row_engine[age].data[1];
+    if entry_uses(MERGE_AGE, half) then
+      row := row_engine[MERGE_AGE].first_row + half;
+      found := false;
+      for age: age_t do
+        if !found & age > MERGE_AGE & age <= last then
+          if entry_writes_row(age, row) then
+            if row_engine[age].first_row = row then
+              row_engine[MERGE_AGE].data[half] := row_engine[age].data[0];
+            else
+              row_engine[MERGE_AGE].data[half] := row_engine[age].data[1];
+            end;
             found := true;
           end;
         end;
@@ -304,13 +377,17 @@ begin
 
   if row_engine[MERGE_AGE].writes_watched then
     for half: half_t do
-      row_engine[MERGE_AGE].data[half] := row_engine[MERGE_AGE].expected[half];
+      if entry_uses(MERGE_AGE, half) then
+        row_engine[MERGE_AGE].data[half] := row_engine[MERGE_AGE].expected[half];
+      end;
     end;
   end;
 
   for half: half_t do
-    assert row_engine[MERGE_AGE].data[half] = row_engine[MERGE_AGE].expected[half]
-      "merged row differs from the latest value";
+    if entry_uses(MERGE_AGE, half) then
+      assert row_engine[MERGE_AGE].data[half] = row_engine[MERGE_AGE].expected[half]
+        "merged row differs from the latest value";
+    end;
   end;
 
   if entry_writes(MERGE_AGE) then
@@ -323,14 +400,85 @@ begin
   end;
 end;
 
-procedure write_back(age: age_t);
+-- Write-back and data check
+
+function row_pending(row: row_t): boolean;
+begin
+  return exists age: age_t do
+           row_engine[age].valid
+           & ((row_engine[age].pending[0] & row_engine[age].first_row = row)
+            | (row_engine[age].pending[1] & row_engine[age].first_row + 1 = row))
+         endexists;
+end;
+
+function storage_is_latest(row: row_t): boolean;
+var latest: cells_t;
+begin
+  latest := project(reference, row);
+  return storage[row] = latest;
+end;
+
+-- A row that no access in flight still writes back holds the latest value.
+procedure check_row(row: row_t);
+begin
+  if !row_pending(row) then
+    assert storage_is_latest(row) "write-back loses an update";
+  end;
+end;
+
+procedure write_back_half(age: age_t; half: half_t);
 var row: row_t;
 begin
+  row := row_engine[age].first_row + half;
+  reserve(bank_of(row));
+  storage[row] := row_engine[age].data[half];
+  row_engine[age].pending[half] := false;
+  check_row(row);
+end;
+
+procedure write_back(age: age_t);
+begin
   for half: half_t do
-    row := row_engine[age].first_row + half;
-    if entry_writes_row(age, row) then
-      reserve(bank_of(row));
-      storage[row] := row_engine[age].data[half];
+    if row_engine[age].pending[half] then
+      write_back_half(age, half);
+    end;
+  end;
+end;
+
+function design_read_uses_bank(bank: bank_t): boolean;
+begin
+  return design_next_valid & request_uses_bank(design_next, bank);
+end;
+
+-- Early write-back on a D edge: the backdoor access that read three edges
+-- ago writes at once to every bank that the design read leaves free. A bank
+-- that the design read uses keeps a copy for the next H edge.
+procedure early_write_back();
+var row: row_t;
+var bank: bank_t;
+var whole: boolean;
+begin
+  if entry_pending(EARLY_WRITE_AGE) & !row_engine[EARLY_WRITE_AGE].design then
+    whole := EARLY_WHOLE_ACCESS = 1
+             & exists half: half_t do
+                 row_engine[EARLY_WRITE_AGE].pending[half]
+                 & design_read_uses_bank(bank_of(row_engine[EARLY_WRITE_AGE].first_row + half))
+               endexists;
+    for half: half_t do
+      if row_engine[EARLY_WRITE_AGE].pending[half] then
+        row := row_engine[EARLY_WRITE_AGE].first_row + half;
+        bank := bank_of(row);
+        if BREAK = 6 | (BREAK != 7 & (whole | design_read_uses_bank(bank))) then
+          -- held back for e+4
+          if BREAK = 8 then
+            row_engine[EARLY_WRITE_AGE].pending[half] := false;
+            check_row(row);
+          end;
+        else
+          assert !bank_busy[bank] "write-back due on a design edge";
+          write_back_half(EARLY_WRITE_AGE, half);
+        end;
+      end;
     end;
   end;
 end;
@@ -387,15 +535,18 @@ begin
   -- Once written back, an entry of rows without watched cells is only
   -- forwarded into halves that carry no data.
   for age: age_t do
-    if row_engine[age].valid & age > DESIGN_WRITE_AGE then
-      if !touches_watched(row_engine[age].first_row)
-         & (row_engine[age].design | age > BACKDOOR_WRITE_AGE) then
+    if row_engine[age].valid & age > MERGE_AGE & !entry_pending(age) then
+      if !touches_watched(row_engine[age].first_row) then
         undefine row_engine[age];
         row_engine[age].valid := false;
-      elsif age > BACKDOOR_WRITE_AGE then
+      else
         undefine row_engine[age].design;
       end;
     end;
+  end;
+
+  if design_read_age < DESIGN_DONE_AGE then
+    design_read_age := design_read_age + 1;
   end;
 
   for bank: bank_t do
@@ -436,6 +587,7 @@ ruleset word: word_t; wrong: boolean do
     design_next_valid := false;
     design_sequence := 0;
     design_writes_left := DESIGN_WRITES;
+    design_read_age := DESIGN_DONE_AGE;
 
     undefine backdoor_queue;
     backdoor_count := 0;
@@ -445,35 +597,8 @@ ruleset word: word_t; wrong: boolean do
   end;
 end;
 
-function row_pending(row: row_t): boolean;
-begin
-  return exists age: age_t do
-           entry_writes_row(age, row)
-           & (age < DESIGN_WRITE_AGE | (age < BACKDOOR_WRITE_AGE & !row_engine[age].design))
-         endexists;
-end;
-
-function storage_is_latest(row: row_t): boolean;
-var latest: cells_t;
-begin
-  latest := project(reference, row);
-  return storage[row] = latest;
-end;
-
--- A row that no access in flight still writes back holds the latest value.
-procedure check_written_rows(age: age_t);
-var row: row_t;
-begin
-  for half: half_t do
-    row := row_engine[age].first_row + half;
-    if entry_writes_row(age, row) & !row_pending(row) then
-      assert storage_is_latest(row) "write-back loses an update";
-    end;
-  end;
-end;
-
--- D edge: the design read. The stage-5 register then takes the next design
--- request, which reads two edges later.
+-- D edge: the design read and the early backdoor write-back. The stage-5
+-- register then takes the next design request, which reads two edges later.
 rule "design edge"
   design_edge_next & !request_due
 ==>
@@ -483,13 +608,19 @@ begin
   if row_engine[MERGE_AGE].valid then
     merge();
   end;
-  assert !any_written_back_now() "write-back due on a design edge";
+
+  for age: age_t do
+    assert !due_on_h_edge(age) "write-back due on a design edge";
+  end;
 
   if design_next_valid then
     assert design_next.sequence = design_sequence "design accesses out of order";
     design_sequence := 1 - design_sequence;
     bank_read(design_next, true);
   end;
+
+  early_write_back();
+
   undefine design_next;
   design_next_valid := false;
 
@@ -507,6 +638,11 @@ begin
     merge();
   end;
 
+  if backdoor_count > 0 & design_idle() then
+    assert !waits_for_own_write_back(backdoor_queue[0])
+      "backdoor access waits for its own write-back";
+  end;
+
   if backdoor_count > 0 then
     if admissible(backdoor_queue[0]) then
       admit(0);
@@ -521,17 +657,10 @@ begin
     end;
   end;
 
-  if row_engine[DESIGN_WRITE_AGE].valid & row_engine[DESIGN_WRITE_AGE].design then
-    write_back(DESIGN_WRITE_AGE);
-  end;
-  if row_engine[BACKDOOR_WRITE_AGE].valid & !row_engine[BACKDOOR_WRITE_AGE].design then
-    write_back(BACKDOOR_WRITE_AGE);
-  end;
-  if row_engine[DESIGN_WRITE_AGE].valid & row_engine[DESIGN_WRITE_AGE].design then
-    check_written_rows(DESIGN_WRITE_AGE);
-  end;
-  if row_engine[BACKDOOR_WRITE_AGE].valid & !row_engine[BACKDOOR_WRITE_AGE].design then
-    check_written_rows(BACKDOOR_WRITE_AGE);
+  for age: age_t do
+    if due_on_h_edge(age) then
+      write_back(age);
+    end;
   end;
 
   end_of_edge();
@@ -541,7 +670,7 @@ end;
 -- register, after an H edge a backdoor request may queue.
 
 rule "no request"
-  request_due & (design_edge_next | !phase_known)
+  request_due & (design_edge_next | !phase_known | DESIGN_IDLE = 1)
 ==>
 begin
   request_due := false;
