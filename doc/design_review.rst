@@ -12,7 +12,9 @@ sign-off mutant showed and a proof confirmed. The two-slice derivative of
 release 1.3 was reviewed on its plan section alone before its floorplan was
 fixed (D1 to D12), and the first layout of the plan as reviewed was kept
 beside the second, which took the fixes, so that each row can point to a
-figure. Each row gives the failing case
+figure. The early backdoor write-back of run 19 was reviewed on its first
+RTL draft before any layout was signed off (B1 to B3). Each row gives the
+failing case
 that was shown, its severity, what changed, and the run or check that
 covers it.
 
@@ -336,9 +338,9 @@ in every testbench run.
        the status word in every idle cycle gives the same outputs, so
        sign-off's mutant 95, which does that, cannot be caught by any test.
      - none for the function
-     - None in the frozen RTL. The condition only saves the register's
-       toggling while idle. At the next RTL change either keep it for power
-       and list mutant 95 as proved, or drop it.
+     - None. The condition only saves the register's toggling while idle,
+       so it was kept at the RTL change of run 19 and mutant 95 stays
+       listed as proved.
      - ``tests/unit/push_data_proof.sby`` (SymbiYosys, k-induction: equal
        data whenever push_valid_q is high, from reset; its task whole,
        which claims the whole register, fails)
@@ -443,3 +445,30 @@ in every testbench run.
      - minor
      - None.
      - ``make s2-checks``, hold buffers (run 18: 3.49%)
+   * - B1
+     - The first draft wrote a backdoor row back early bank by bank. When a
+       design read took one of the two banks of a straddling word, the
+       other half went at the D edge and this half at the next H edge, and
+       a core reset that acted at the edge between them left the word half
+       new and half old (W = 100, fold 2, shown in simulation).
+     - serious
+     - An access writes back early in all of its banks or in none, decided
+       from the design read's banks against both of its halves.
+     - ``+test=reset_core`` (core resets swept across straddling writes
+       beside design reads of either bank, which fails on the draft at
+       offsets 26 and 27), ``make model`` (early write-back only where the
+       design read leaves every bank of the access free)
+   * - B2
+     - The draft built the bank conflict from the combined write command, so
+       the design read's stage-5 register reached ``conflict_q`` by a path
+       that is false in function but timed.
+     - minor
+     - The conflict and the skip-read use only the H-edge write-backs.
+     - sign-off's slack items on each release's layout
+   * - B3
+     - The stage-5 registers now also reach the bank command and clock-gate
+       enables through the early-write decision, about three more levels on
+       the address select, where G3 left 64.1 ps at 833 ps.
+     - minor
+     - None in the RTL. Each release is laid out again from synthesis.
+     - sign-off's slack and gating items at 909 and 833 ps

@@ -308,9 +308,13 @@ design read taken after the host has seen that status returns the new data.
 Commands are carried out one at a time, in order.
 
 The backdoor makes at most one word access every two clk_core cycles, and
-fewer where it yields to the design side on a bank conflict. It also waits
-while a write-back of its own earlier access writes another row of a bank
-that the next access needs.
+fewer where it yields to the design side on a bank conflict. A design read
+can also hold back by one edge the write-back of an earlier backdoor access
+in the bank that it reads, and the next backdoor access then waits while
+that write-back writes another row of a bank that it needs. With the design
+side idle, the backdoor keeps one access every two clk_core cycles, or the
+rate at which the host's beats bring words where that is lower, at every
+width, fold and slice count.
 
 Ring
 ----

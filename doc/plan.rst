@@ -196,14 +196,17 @@ by the design on even edges and by the backdoor and the ring on odd edges.
 
 Bank use follows four rules:
 
-#. A D edge carries only the design read.
-#. An H edge carries design write-backs, backdoor reads and backdoor
-   write-backs, with at most one operation per bank.
-#. A backdoor access that reads at H edge e writes back at e+4. It is
-   admitted at e only if no write-back uses a bank that it must read at e,
-   and, if it writes, only if the design read for e+1 is not a write to a
-   bank that it writes back at e+4. The design read for e+1 writes back at
-   e+4 too.
+#. A D edge carries the design read and the early write-back of a backdoor
+   access whose banks the design read leaves free.
+#. An H edge carries design write-backs, backdoor reads and the backdoor
+   write-backs that a design read has held back, with at most one operation
+   per bank.
+#. A backdoor access that reads at H edge e writes back at D edge e+3 when
+   the design read at e+3 uses none of its banks, and at e+4 otherwise, in
+   all of its banks alike. It is admitted at e only if no write-back uses a
+   bank that it must read at e, and, if it writes, only if the design read
+   for e+1 is not a write to a bank that it writes back. The design read for
+   e+1 writes back at e+4.
 #. An access whose row is being written back at its own read edge does not
    read that bank. It takes the row from the history instead (skip-read).
 
@@ -220,8 +223,18 @@ its stage-5 register at edge 5 and holds the backdoor access, which tries
 again at edge 8.
 
 Skip-read keeps a backdoor write burst to one row at full rate. Words j,
-j+1 and j+2 read at e, e+2 and e+4. At e+4 word j writes its row back, and
+j+1 and j+2 read at e, e+2 and e+4. When word j writes its row back at e+4,
 word j+2 takes the same row from the history instead of waiting a slot.
+
+The early write-back at e+3 keeps a burst at full rate when it moves from
+row to row. At fold 2, rows r and r+2 lie in one bank, and word j+2 can
+need row r+2 at e+4 while word j writes row r back in the same bank. Word j
+writes back at e+3 instead, so the bank is free at e+4. Only a design read
+of one of word j's banks at e+3 holds its write-back to e+4, and word j+2
+then waits one slot, as it would for a design write-back. A word that
+straddles two banks writes both of them at the same edge, so that a core
+reset never leaves it half written. With the design side idle a burst
+never waits on its own write-backs, at any width, fold and SLICES.
 
 Backdoor share of slots
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,10 +252,11 @@ W    K   words offered per second  share of backdoor slots
 ===  ==  ========================  =======================
 
 The shares are before bank conflicts. Where the design side writes back on
-a bank that a backdoor access needs, the backdoor yields that slot. Nothing
-bounds how many slots it yields in a row, so a design stream that writes
-one bank in every cycle holds off the backdoor accesses to that bank for as
-long as it lasts (see Protocol models).
+a bank that a backdoor access needs, or its read holds back a backdoor
+write-back of another row in such a bank, the backdoor yields that slot.
+Nothing bounds how many slots it yields in a row, so a design stream that
+writes one bank in every cycle holds off the backdoor accesses to that bank
+for as long as it lasts (see Protocol models).
 
 Row history and forwarding
 --------------------------
@@ -252,10 +266,11 @@ the merged rows of the accesses that read at the last four edges, each
 tagged with its two (bank, row) pairs and whether it writes back.
 
 Four entries are enough. An access that reads at R can miss only writes of
-accesses that read at R-1 to R-3, which write back at R or later. The fourth
-entry (R-4) matters when it is a backdoor access. That access writes back at
-R itself, and its row is the one that skip-read takes. Anything that read at R-5 or earlier has written
-back by R-1, and the macro already holds it.
+accesses that read at R-1 to R-3, which write back at R-1 or later. The
+fourth entry (R-4) matters when it is a backdoor access whose write-back a
+design read held back to R itself, and its row is the one that skip-read
+takes. Anything that read at R-5 or earlier has written back by R-1, and
+the macro already holds it.
 
 In cycle R+1 each 256-bit half of the window takes the youngest matching
 history row, else the macro data, which arrive as the OR of the two read
@@ -280,11 +295,14 @@ Bank interface
 
 Only the merged rows (``merged_q``, 2 x 256 bits) leave the row engine for
 the banks. A design write-back at R+3 writes straight from ``merged_q``,
-which holds its rows at that edge. A backdoor access writes back at e+4,
-when its rows have already moved on into the history, so each bank has a
-256-bit write-data register (``write_data_q``) under its own clock gate. The
-bank loads it from its half of ``merged_q`` at e+3, and its macros write
-from it at e+4. An access that writes two rows does this in both banks.
+which holds its rows at that edge. A backdoor access has its rows in
+``merged_q`` at e+3, and when the design read leaves its banks free they
+write straight from it. Otherwise they write back at e+4, when the rows
+have already moved on into the history, so each bank has a 256-bit
+write-data register (``write_data_q``) under its own clock gate. The bank
+loads it from its half of ``merged_q`` at e+3 for every backdoor write, and
+its macros write from it at e+4 when the write-back was held back. An access
+that writes two rows does this in both banks.
 
 Read data come back to the band through two OR chains, which run by column
 pairs from both ends of the die toward its centre:
@@ -515,13 +533,16 @@ model-broken`` shows every check failing on its removed rule.
      - 187,448
    * - row pipeline
      - D and H edges from the stage-5 register to the end of the history,
-       bank reservations, admission from registers, the four-entry history
-       and skip-read. Checks one operation per bank and edge, the value of
-       a watched word in every merged row, request order and no deadlock.
+       bank reservations, admission from registers, early and held-back
+       write-backs, the four-entry history and skip-read. Checks one
+       operation per bank and edge, the value of a watched word in every
+       merged row, request order, no deadlock, and, with the design side
+       idle, that no backdoor access waits on its own write-back.
      - 2 bank rows of 3 one-bit cells, words of 2 cells; runs main (2
        banks, 2 design writes, 2 backdoor accesses), burst (2, 1, 3), wide
-       (3 banks, 1, 2) and phase (after a core reset, phase unknown)
-     - 0.87 to 6.6 million per run
+       (3 banks, 1, 2), phase (after a core reset, phase unknown) and idle
+       (2, 1, 3, with empty design slots)
+     - 0.90 to 8.2 million per run
 
 Both pass. The backdoor model leaves out the Gray pointers and
 synchronizers, the packing of K words in a beat, the status codes other than
@@ -964,6 +985,9 @@ gate-selftest`` does the same for the routing gate.
    * - ``bench-seeds``
      - the bench runs of ``tests/bench/seeds.txt`` in Verilator, from zero and random starts: every run that the seed search of run 16_bench_model found failing on the earlier testbench
      - every run passing
+   * - ``rate-sweep``
+     - backdoor write and read bursts with the design side idle at every width from 1 to 128 over 2, 4 and 8 banks, in the sources of 1.1, 1.2 and 1.3 and at SLICES = 3, in Verilator
+     - 97% of one access a slot, or of the host's beat rate where that is lower
 
 The clock check takes out the OCV derates, because its limits hold for the
 tree itself. The scan shift runs without delays, so it proves the chains'
@@ -978,7 +1002,8 @@ The workload run of the testbench prints the design-side throughput
 (accepted requests per 1,000 clk_emu cycles with a request offered every
 cycle, at least 1,000), the largest read latency (at most 8), the backdoor
 accesses per 1,000 backdoor slots, and the idle and full-load windows for
-the power figures.
+the power figures. It ends with backdoor write bursts at fold 2 (W = 100 and
+127), which fail the run below 97% of their bound.
 
 Two-slice derivative
 --------------------
