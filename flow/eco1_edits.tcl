@@ -252,10 +252,13 @@ proc distance_to {inst x y} {
 # on that clock, so that the existing leaves keep their load. Its buffer is
 # one size up from that leaf's, because a copy of the same size came out up to
 # 12 ps later than the latest leaf of 1.0 near the ring node (clk_core skew at
-# SS 61.3 ps, runs/14). Each cluster also goes into a scan chain as one
-# segment. Smaller clusters, leaves higher in the tree, copies of two levels
-# and new loads on the existing leaves all did worse (runs/14).
+# SS 61.3 ps, runs/14). On clk_ring it goes two sizes up: one size up left
+# the new ring leaves 12 ps behind the latest ring leaf of the layout of run
+# 19, for 64.1 ps of skew at SS. Each cluster also goes into a scan chain as
+# one segment. Smaller clusters, leaves higher in the tree, copies of two
+# levels and new loads on the existing leaves all did worse (runs/14).
 set eco_cluster_size 16
+set eco_leaf_steps {clk_ring 2}
 foreach {clock names} $eco_clock_groups {
     set members {}
     foreach name $names {
@@ -319,9 +322,10 @@ foreach cluster $clusters {
             }
         }
         set leaf_master [[$driver getMaster] getName]
+        set steps [expr {[dict exists $eco_leaf_steps $clock] ? [dict get $eco_leaf_steps $clock] : 1}]
         set size [lsearch -exact $clock_buffers $leaf_master]
-        if {$size >= 0 && $size + 1 < [llength $clock_buffers]} {
-            set leaf_master [lindex $clock_buffers [expr {$size + 1}]]
+        if {$size >= 0} {
+            set leaf_master [lindex $clock_buffers [expr {min($size + $steps, [llength $clock_buffers] - 1)}]]
         }
         set buffer [new_inst $leaf_master ${eco_prefix}clkbuf_leaf_$leaf_count]
         set net [odb::dbNet_create $block ${eco_prefix}clknet_leaf_$leaf_count]
