@@ -11,11 +11,13 @@ serves all three. The tile is one flat level in ASAP7 with 33
 fakeram_256x64 and 4 fakeregfile_64x64 macros. Port behaviour is given in
 the interface specification.
 
-The layout figures below are those of run 13, the layout that a
-clean-checkout ``make signoff`` built from commit 9be22a5 and signed off
-with the release bars (release 1.0). Release 1.1 changes a few of them, as
-the section Release 1.1 says. Figures that rest on the macros'
-typical-only Liberty are estimates (see Estimates).
+Run 19 laid every release out again, because the scheduler changed (the
+backdoor's early write-back, plan section Slots and bank use). The outline,
+pins, pin order and supply pins did not change, and neither did the port
+list, the budgets or the power-up sequence. The section Layouts of run 19
+gives the figures that moved. Other layout figures below name the run that
+measured them, on the earlier layouts of the same boundary. Figures that
+rest on the macros' typical-only Liberty are estimates (see Estimates).
 
 Outline and pins
 ----------------
@@ -333,6 +335,53 @@ The views of release 1.0 were built and read back on a copy of the build
 of run 13, with sign-off's parasitics and the own checks' logs. Every
 read-back passed at SS, TT and FF, and each one failed on its damaged view.
 
+Layouts of run 19
+-----------------
+
+Each release was built again by its own target, 1.1 as its ECO on the new
+final database of 1.0, and signed off (runs/19_backdoor_write_rate.rst).
+For the chip the ports behave as before, except that backdoor write bursts
+now keep one access a slot, or the host's beat rate, at fold 2 as at the
+other folds. The hand-off views come from the new layouts.
+
+.. table:: Clock arrival of release 1.1 in run 19 (ps), macro clock pins counted
+
+   ========  ======  ========  =====  ======  ====
+   clock     corner  earliest  mean   latest  skew
+   ========  ======  ========  =====  ======  ====
+   clk_core  SS      295.4     338.4  349.4   54.0
+   clk_core  TT      216.2     249.3  262.6   46.4
+   clk_core  FF      173.0     200.5  214.6   41.6
+   clk_emu   SS      304.0     340.4  346.8   42.8
+   clk_emu   TT      225.0     250.4  257.0   32.0
+   clk_emu   FF      180.0     201.0  209.2   29.2
+   clk_host  SS      317.3     371.8  373.2   55.9
+   clk_ring  SS      289.4     336.5  344.5   55.1
+   ========  ======  ========  =====  ======  ====
+
+The trees are about 40 ps later than those of run 13 at SS, so a top that
+balances its own registers against the tile's must take these means.
+
+.. table:: Figures of run 19 that the chip sees
+
+   ======================  =====================  =====================  =====================  =====================
+   figure                  1.0                    1.1                    1.2                    1.3
+   ======================  =====================  =====================  =====================  =====================
+   setup WNS, func SS      +31.7 ps               +30.9 ps               +42.8 ps               +119.0 ps
+   hold, func at FF        +7.9 ps                +6.6 ps                +8.2 ps                +8.2 ps
+   shift hold SS, TT, FF   +14.4, +14.8, +7.9 ps  +14.0, +14.1, +6.6 ps  +24.6, +15.1, +8.2 ps  +25.3, +14.8, +8.2 ps
+   power at TT (workload)  146.7 mW               147.3 mW               160.7 mW               88.3 mW
+   drop VDD, VSS           1.66%, 1.46%           1.64%, 1.47%           1.94%, 1.52%           1.85%, 1.64%
+   model against flat, SS  10.7 ps                10.7 ps                7.3 ps                 10.0 ps
+   scan chain lengths      633 to 637             633 to 668             645                    483 to 485
+   ======================  =====================  =====================  =====================  =====================
+
+The timing models of 1.0 and 1.1 are 10.7 ps more pessimistic than flat
+timing at the setup of host_rsp_ready at SS, which is over the 10 ps that
+the read-back allows, so ``make handoff-check`` fails on their views. The
+error is on the safe side, so a top timed with them loses up to 10.7 ps of
+margin at that pin and sees no false pass.
+
 Release 1.1
 -----------
 
@@ -346,34 +395,33 @@ rises are no longer lost.
 For the chip the boundary does not change. The outline, pins, their order
 and shapes and the supply pins are those of 1.0, and the abstract
 ``bae.lef`` of 1.1 equals 1.0's byte for byte. Budgets, clocks, resets and
-the power-up sequence are unchanged. The change was made as an ECO on the
-layout of 1.0 (runs/14_eco1.rst): no cell of 1.0 moved, 921 cells were
-added, 121 removed and 1,972 nets rerouted. ``make signoff`` from a clean
-checkout of 3dfa83f rebuilt both layouts, byte for byte in DEF and
-netlist, and signed off both with the release bars.
+the power-up sequence are unchanged. The change is made as an ECO on the
+layout of 1.0 (runs/14_eco1.rst). On the layout of run 19 no cell of 1.0
+moved, 776 cells were added, 128 removed and 1,555 nets rerouted.
 
 What the chip sees change:
 
 * the hand-off views (Liberty, netlists, SPEF, SDC, GDS), which come from
-  the ECO's layout. Every read-back of ``make eco1-handoff`` passed, and
-  the models of 1.1 agree with flat timing within 6.2, 4.6 and 3.3 ps at
-  SS, TT and FF. The target gave the same figures on the build of the clean
-  checkout of 3dfa83f, and there each read-back also failed on its damaged
-  view. The constraints of 1.1 bound one more crossing, from
+  the ECO's layout. In run 19 the model's read-back fails at host_rsp_ready
+  (Layouts of run 19). The constraints of 1.1 bound one more crossing, from
   the held memory number and index on the clk_core side to ERROR_ACCESS on
   the clk_ring side, and the echo of the error toggles now starts at the
   ring side's record of them.
-* the scan chains: 132 flip-flops more, 10,312 in all, in chains of 625
-  to 668, so a pattern shifts 668 cycles instead of 637.
-* the margins: hold at FF is +5.8 ps in both modes (+7.5 ps in 1.0), and
-  clk_core skew at SS is 57.7 ps (51.7 ps).
+* the scan chains: 132 flip-flops more, 10,320 in all in run 19, in chains
+  of 633 to 668, so a pattern shifts 668 cycles instead of 637.
+* the margins in run 19: hold at FF is +6.6 ps in both modes (+7.9 ps in
+  1.0), clk_core skew at SS is 54.0 ps (53.6 ps) and clk_ring skew 55.1 ps
+  (47.9 ps).
 * power: the 62 new flip-flops on the ring node's clk_core side run on the
-  ungated clock, so idle standard-cell power is 5.65% of full load (5.28%)
-  in run 15; in run 16, with other random traffic in the workload run of
-  the mended testbench, 5.67% (5.33%).
+  ungated clock, so idle standard-cell power is 6.17% of full load
+  (5.85% in 1.0) in run 19.
 
 Release 1.2, the 1,200 MHz grade
 --------------------------------
+
+The layout figures of this section are those of runs 15 and 16, on the
+earlier layout of the same outline and pins. Those of run 19 are in
+Layouts of run 19.
 
 Release 1.2 is release 1.1 at clk_core 1,200 MHz and clk_emu 600 MHz. The
 function, the registers and the interface are those of 1.1, and so are the
@@ -444,6 +492,10 @@ What else the chip sees change:
 
 Release 1.3, the two-slice derivative
 -------------------------------------
+
+The layout figures of this section are those of run 18, on the earlier
+layout of the same outline and pins. Those of run 19 are in Layouts of
+run 19.
 
 Release 1.3 is release 1.1 with two macros per bank instead of four. The
 function, the registers, the port list, the clocks and the budgets are

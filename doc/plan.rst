@@ -1235,3 +1235,13 @@ the all-ones start of sign-off's mutant runs. The same run mended a check
 of the testbench model that let a read accept a later write of its own
 port. Release 1.3, the two-slice derivative, is laid out from synthesis in
 an outline of its own (Two-slice derivative, run 18_derivative).
+
+Run 19_backdoor_write_rate changed the RTL for a failing requirement:
+backdoor write bursts at fold 2 fell below one access a slot, because an
+access waited on the write-back of its own access two slots earlier in the
+same bank. The scheduler now writes a backdoor row back at the D edge where
+its bank captures it when the design read leaves the access's banks free
+(Slots and bank use), reviewed on its first draft (design review, B1 to
+B3). The scheduler grows from 90 to 116 cells. All four releases were laid
+out again from synthesis, 1.1 as its ECO on the new 1.0, and each passes
+sign-off and every own check of ``make checks``.

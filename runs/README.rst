@@ -385,3 +385,19 @@ placement unless the stage says otherwise. Area is standard cells and macros.
      - not read
      - 0 final (deck: 0), all four layouts
      - 19,367 for 1.3 (cells 6,492.5)
+   * - 19_backdoor_write_rate, the four releases laid out again with the early write-back, first ECO of 1.1
+     - sign-off of 1.1, SIGNOFF PASS with --record, but the own clock check fails: clk_ring skew 64.1 ps at SS
+     - +30.6 ps (1.1) func SS
+     - 0
+     - +6.6 ps (1.1) at FF
+     - not read
+     - 0 final (deck: 0)
+     - not read
+   * - 19_backdoor_write_rate, record runs (1.1 with its clk_ring leaves two sizes up)
+     - sign-off, SIGNOFF PASS for bae, bae_eco1, bae_1200 and bae_s2 with --record, and for bae and bae_s2 with the release bars; every own check of make checks passes on all four
+     - +31.7 ps (1.0), +30.9 ps (1.1), +42.8 ps (1.2) and +119.0 ps (1.3) func SS
+     - 0
+     - +7.9 ps (1.0), +6.6 ps (1.1), +8.2 ps (1.2) and +8.2 ps (1.3) at FF
+     - not read
+     - 0 final (deck: 0), all four layouts
+     - 19,461.0 for 1.3 (cells 6,586.6)
