@@ -360,6 +360,11 @@ with hops one less. Responses and kind 3 packets are passed on unchanged.
 Packets leave in the order in which they arrived, except that the tile's
 own responses may pass or follow packets in transit.
 
+The tile carries out a request for itself at one clk_ring edge after the
+edge that takes its data flit and before the header of its response leaves
+on ring_out. When no earlier response or packet is waiting to leave on
+ring_out, it is the next edge.
+
 .. list-table:: Registers
    :header-rows: 1
 
@@ -400,8 +405,8 @@ Bits that the table does not name read as zero, and writes to them are
 ignored. A write to CONFIG is ignored and answered without the error bit.
 While busy is high, writes to DESC_INDEX, DESC_DATA_LOW, DESC_DATA_HIGH and
 DESC_COMMAND are ignored. A descriptor access ends by clearing busy. While
-rst_core_n is high it does so no later than 8 clk_ring cycles after the
-command's data flit is taken. Other addresses read as zero, ignore writes
+rst_core_n is high it does so no later than 7 clk_ring cycles after the
+command is carried out. Other addresses read as zero, ignore writes
 and set the response's error bit. All registers reset to zero.
 
 .. list-table:: Error bits
@@ -468,13 +473,12 @@ the event ahead (one trip to the ring side and the acknowledge back, about
 45 ns), the trip of the waiting event (about 40 ns, synchronizer and load)
 and the pipeline to the range check (6 clk_core cycles).
 
-A clearing write to ERROR takes effect at a clk_ring edge after its data
-flit is taken on ring_in, and before the response's header leaves on
-ring_out. So, once the response has left, ERROR_ACCESS records the first
-out-of-range design access whose event arrives after the clear. That is an
-access taken no earlier than 100 ns before the data flit was taken, and no
-later than the first out-of-range design access taken after the response
-left. With no out-of-range design access in that interval, ERROR_ACCESS
+A clearing write to ERROR takes effect at the edge at which the tile
+carries it out (Ring). So, once the response has left, ERROR_ACCESS records
+the first out-of-range design access whose event arrives after the clear.
+That is an access taken no earlier than 100 ns before the data flit was
+taken, and no later than the first out-of-range design access taken after
+the response left. With no out-of-range design access in that interval, ERROR_ACCESS
 records exactly the first one taken after the response left, within
 100 ns of it.
 
@@ -557,11 +561,12 @@ word and every descriptor keep their values through any reset. In particular:
   response, and emu_req_ready rises again once the phase is known. The
   backdoor and ring carry on.
 * rst_core_n alone: every port's logic behind the core is reset. The ring
-  keeps passing packets. A descriptor access in progress ends with busy
-  cleared and error bit 4 set. A descriptor command written while the core
-  is in reset, until the fourth clk_ring edge after rst_core_n rises, ends
-  at once with busy clear, error bit 4 set and no effect. The backdoor restarts as below. ERROR and
-  ERROR_ACCESS keep their values. The error events of accesses taken in
+  keeps passing packets. A descriptor access in progress ends at the third
+  clk_ring edge after rst_core_n falls, with busy cleared and error bit 4
+  set. A descriptor command carried out from that edge until the fourth
+  clk_ring edge after rst_core_n rises ends at once with busy clear, error
+  bit 4 set and no effect (a refused write sets bit 3 instead). The
+  backdoor restarts as below. ERROR and ERROR_ACCESS keep their values. The error events of accesses taken in
   the 100 ns before rst_core_n falls may or may not arrive, and those of
   accesses taken after it rises always do (from release 1.1).
 * rst_host_n alone: the backdoor restarts as below. The design side and the
