@@ -11,13 +11,12 @@ serves all three. The tile is one flat level in ASAP7 with 33
 fakeram_256x64 and 4 fakeregfile_64x64 macros. Port behaviour is given in
 the interface specification.
 
-Run 19 laid every release out again, because the scheduler changed (the
-backdoor's early write-back, plan section Slots and bank use). The outline,
-pins, pin order and supply pins did not change, and neither did the port
-list, the budgets or the power-up sequence. The section Layouts of run 19
-gives the figures that moved. Other layout figures below name the run that
-measured them, on the earlier layouts of the same boundary. Figures that
-rest on the macros' typical-only Liberty are estimates (see Estimates).
+The figures below are those of the delivered layout of each release, all
+built from the current sources in run 19_backdoor_write_rate: releases
+1.0, 1.2 and 1.3 from synthesis, and 1.1 as its ECO on the final database of
+1.0. They come from each release's sign-off and from the project's own
+checks on the same layout. Figures that rest on the macros' typical-only
+Liberty are estimates (see Estimates).
 
 Outline and pins
 ----------------
@@ -27,14 +26,16 @@ core 267.624 x 191.16 um (51,159.0 um2), 1.08 um inside the die on every
 side. Coordinates are taken from the south-west corner of the die. The eight
 banks stand in two rows of four with the row engine between them, the design
 port and the descriptor table sit in the west strip, and the four FIFO
-macros are stacked on the east edge.
+macros are stacked on the east edge. This section gives releases 1.0, 1.1
+and 1.2, which share the outline, pins and supply pins; release 1.3 has its
+own (Release 1.3).
 
 Each interface has an edge of its own. Its pins are spread in name order
 over the middle 80% of the edge, with the interface clock in the middle of
 the group and its reset just before it. Every pin is snapped to a track of
 its layer, so the step between pins takes two values.
 
-.. table:: Pins in run 13 (um)
+.. table:: Pins of releases 1.0 to 1.2 (um)
 
    =====  =====  ====  ===================  ==============  ===================
    edge   layer  pins  span                 step            clock pin
@@ -62,10 +63,10 @@ south  ring_in_data, ring_in_header, ring_in_ready, ring_in_valid, rst_ring_n,
 north  scan_en, scan_in, rst_core_n, clk_core, scan_mode, scan_out
 =====  ========================================================================
 
-In run 13 the pin shapes touch the die edge and measure 0.084 x 0.024 um on
-M4, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6, and no signal net
-goes above M7. Signals are routed on M2 to M7, and M8 and M9 carry the
-supply mesh only.
+The pin shapes touch the die edge and measure 0.084 x 0.024 um on M4,
+0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6. In every release no
+signal net goes above M7: signals are routed on M2 to M7, and M8 and M9
+carry the supply mesh only.
 
 Supply
 ------
@@ -76,7 +77,7 @@ M9 straps run the height of the core (y 1.071 to 192.249 um) and are the
 tile's supply pins, so the chip's bumps or straps must land on them. Every
 mesh strap is 1.8 um wide, with one of each net every 12.5 um.
 
-.. table:: Top mesh in run 13 (um)
+.. table:: Top mesh of releases 1.0 to 1.2 (um)
 
    =====  ==========  ===  ===========================  ======
    layer  direction   net  centrelines                  straps
@@ -87,14 +88,14 @@ mesh strap is 1.8 um wide, with one of each net every 12.5 um.
    M8     horizontal  VDD  y = 9.33 + 12.5 k to 184.33  15
    =====  ==========  ===  ===========================  ======
 
-The static drop analysis of run 13 took the supply from package bumps above
-the tile, one per rail every 50 um in both directions. VDD and VSS bumps
+The static drop analysis takes the supply from package bumps above the
+tile, one per rail every 50 um in both directions. VDD and VSS bumps
 alternate 25 um apart along common rows at y = 25, 75, 125 and 175 um. Each
 bump lands on a 16 um pad, which feeds every M9 strap of its net lying
 wholly under it at nine points 2 um apart. The points are written from the
 final DEF by scripts/power_sources.py.
 
-.. table:: Feed points of the drop analysis in run 13
+.. table:: Feed points of the drop analysis, releases 1.0 to 1.2
 
    ===  =============================  ====  ==============  ===========
    net  pad centres (um)               pads  straps per pad  feed points
@@ -103,14 +104,60 @@ final DEF by scripts/power_sources.py.
    VSS  x = 34.892 + 50 k, k = 0 to 4  20    2               360
    ===  =============================  ====  ==============  ===========
 
-The analysis took the specification's 2.0 mW for each fakeram_256x64 and
-1.2 mW for each fakeregfile_64x64 (70.8 mW in all), and added the power that
-the macros' Liberty and the standard cells give for the workload. In run 13
-that made 148.3 mW at TT, with 42.4 mW from the macros' Liberty and 35.1 mW
-of standard cells, and the worst static drop was 1.66% on VDD (11.6 mV) and
-1.30% on VSS (9.1 mV) at 0.7 V, against 3% per rail. The 3% was judged on
-the tile alone, from ideal bumps, so the chip's drop down to the bumps adds
-to these figures, and a sparser feed needs a new analysis.
+The analysis takes the specification's macro power, 2.0 mW for each
+fakeram_256x64 and 1.2 mW for each fakeregfile_64x64 (70.8 mW for the 37
+macros of releases 1.0 and 1.1, 38.8 mW for the 21 of release 1.3; release
+1.2 scales the figures to 1,200 MHz, 2.18 and 1.31 mW), and adds the power that the macros' Liberty and the standard cells give for the
+workload's full-load window at TT. The drop is judged at 0.7 V against 3%
+per rail.
+
+.. list-table:: Power at TT under full load, and static drop
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+   * - power
+     - 146.7 mW
+     - 147.3 mW
+     - 160.7 mW
+     - 88.3 mW
+   * - macros, specification's figures
+     - 70.8 mW
+     - 70.8 mW
+     - 77.2 mW
+     - 38.8 mW
+   * - macros, their Liberty
+     - 40.4 mW
+     - 41.3 mW
+     - 44.8 mW
+     - 25.3 mW
+   * - standard cells
+     - 35.5 mW
+     - 35.2 mW
+     - 38.7 mW
+     - 24.2 mW
+   * - idle standard-cell power, share of full load (own check)
+     - 5.85%
+     - 6.17%
+     - 5.86%
+     - 7.97%
+   * - worst static drop, VDD
+     - 1.66% (11.6 mV)
+     - 1.64% (11.5 mV)
+     - 1.94% (13.6 mV)
+     - 1.85% (13.0 mV)
+   * - worst static drop, VSS
+     - 1.46% (10.2 mV)
+     - 1.47% (10.3 mV)
+     - 1.52% (10.7 mV)
+     - 1.64% (11.5 mV)
+
+The 3% was judged on the tile alone, from ideal bumps, so the chip's drop
+down to the bumps adds to these figures, and a sparser feed needs a new
+analysis.
 
 Clocks
 ------
@@ -135,35 +182,60 @@ or from clk_host and clk_ring passes a synchronizer. Setup uncertainty is
 27 ps on clk_core, 54.5 ps on clk_emu, 75 ps on clk_host and 300 ps on
 clk_ring and clk_scan, and hold uncertainty is 8 ps on every clock.
 
-The arrivals below run from the clock port to the register and macro clock
-pins. Earliest, latest and skew come from our clock check without the OCV
-derates, and the mean is sign-off's mean arrival, from which the port
-budgets count. Fabric tiles that exchange design-side signals with ``bae``
-should match the clk_emu mean at each corner.
+The mean arrival below is sign-off's, from which the port budgets count.
+Fabric tiles that exchange design-side signals with ``bae`` should match
+the clk_emu mean of the release at each corner. clk_scan is the scan clock
+in shift.
 
-.. table:: Clock arrival in run 13 (ps)
+.. table:: Mean clock arrival in sign-off (ps)
 
-   ========  ======  ========  =====  ======  ====
-   clock     corner  earliest  mean   latest  skew
-   ========  ======  ========  =====  ======  ====
-   clk_core  SS      265.3     298.5  317.0   51.7
-   clk_core  TT      194.1     217.9  232.9   38.8
-   clk_core  FF      155.7     174.2  187.6   31.9
-   clk_emu   SS      284.7     300.9  323.3   38.7
-   clk_emu   TT      209.7     221.0  238.3   28.6
-   clk_emu   FF      166.1     177.8  191.8   25.7
-   clk_host  SS      298.8     329.8  351.2   52.4
-   clk_ring  SS      282.7     301.9  322.2   39.5
-   ========  ======  ========  =====  ======  ====
+   ========  ======  =====  =====  =====  =====
+   clock     corner  1.0    1.1    1.2    1.3
+   ========  ======  =====  =====  =====  =====
+   clk_core  SS      330.6  330.9  318.4  232.8
+   clk_core  TT      243.9  244.1  235.2  171.4
+   clk_core  FF      196.5  196.7  189.6  137.9
+   clk_emu   SS      325.8  326.0  313.8  238.8
+   clk_emu   TT      240.5  240.7  230.3  174.0
+   clk_emu   FF      194.1  194.3  185.0  139.3
+   clk_host  SS      349.8  349.8  338.4  248.1
+   clk_host  TT      253.5  253.5  246.3  179.8
+   clk_host  FF      201.6  201.6  196.2  143.1
+   clk_ring  SS      313.6  316.7  312.6  231.6
+   clk_ring  TT      227.4  229.8  233.1  170.8
+   clk_ring  FF      182.1  184.1  190.2  138.0
+   clk_scan  SS      330.6  330.9  318.7  233.6
+   clk_scan  TT      243.7  243.9  235.4  171.8
+   clk_scan  FF      196.2  196.4  189.7  138.2
+   ========  ======  =====  =====  =====  =====
 
-The specification allows 380 ps of insertion on clk_core and clk_emu and
-60 ps of skew in each domain, macro clock pins counted. At TT and FF the
-skew of clk_host in run 13 was 37.6 and 27.3 ps, and that of clk_ring 29.1
-and 21.7 ps. The latest clk_host sink at SS is the lockup latch of scan
-chain 14, which opens on the falling edge. In shift the scan clock enters
-all four trees, which are balanced at their roots by pairs of inverters to
-within 10 ps of the latest. Its mean arrival in run 13 was 299.7 ps at SS,
-218.8 ps at TT and 174.9 ps at FF.
+The spread below runs from the clock port to the register and macro clock
+pins, from the project's clock check without the OCV derates. The
+specification allows 380 ps of insertion on clk_core and clk_emu and 60 ps
+of skew in each domain, macro clock pins counted.
+
+.. table:: Earliest to latest arrival, and skew (ps)
+
+   ========  ======  ====================  ====================  ====================  ====================
+   clock     corner  1.0                   1.1                   1.2                   1.3
+   ========  ======  ====================  ====================  ====================  ====================
+   clk_core  SS      295.5 to 349.1, 53.6  295.4 to 349.4, 54.0  293.6 to 345.6, 52.0  189.7 to 247.1, 57.4
+   clk_core  TT      216.2 to 262.7, 46.4  216.2 to 262.6, 46.4  215.2 to 257.5, 42.3  140.3 to 183.7, 43.4
+   clk_core  FF      173.0 to 214.6, 41.6  173.0 to 214.6, 41.6  172.8 to 210.1, 37.3  111.0 to 148.7, 37.8
+   clk_emu   SS      303.9 to 346.7, 42.8  304.0 to 346.8, 42.8  297.8 to 334.0, 36.2  223.1 to 256.8, 33.7
+   clk_emu   TT      225.0 to 257.0, 32.0  225.0 to 257.0, 32.0  217.0 to 246.7, 29.7  162.2 to 187.7, 25.5
+   clk_emu   FF      179.9 to 209.1, 29.2  180.0 to 209.2, 29.2  172.7 to 199.4, 26.7  130.1 to 150.0, 19.9
+   clk_host  SS      317.3 to 373.2, 55.9  317.3 to 373.2, 55.9  307.9 to 362.6, 54.8  219.8 to 264.2, 44.4
+   clk_host  TT      230.0 to 270.4, 40.4  230.0 to 270.4, 40.4  223.3 to 262.7, 39.3  159.2 to 191.2, 31.9
+   clk_host  FF      184.3 to 213.8, 29.4  184.3 to 213.8, 29.4  178.8 to 208.8, 30.0  127.6 to 151.4, 23.8
+   clk_ring  SS      289.6 to 337.5, 47.9  289.4 to 344.5, 55.1  294.6 to 329.6, 34.9  213.9 to 246.9, 33.0
+   clk_ring  TT      211.1 to 243.5, 32.3  211.1 to 250.8, 39.7  220.2 to 247.1, 26.9  158.4 to 181.7, 23.3
+   clk_ring  FF      170.3 to 193.4, 23.1  170.2 to 200.7, 30.4  180.6 to 202.0, 21.5  129.1 to 146.2, 17.1
+   ========  ======  ====================  ====================  ====================  ====================
+
+In shift the scan clock enters all four trees, which the clock tree step
+balances at their roots by pairs of inverters to within 10 ps of the
+latest.
 
 Port timing
 -----------
@@ -189,13 +261,83 @@ uncertainty. The constraints drive every input from a BUFx4_ASAP7_75t_R and
 load every output with 5 fF. The resets are bounded to 909 ps from the pin
 to their synchronizers, with no hold check.
 
-The thinnest input margin of run 13 is hold on the design side at FF,
-+26.5 ps (emu_req_wdata[67] into u_emu.request_q). A fabric register whose
-clk_emu arrives ahead of the tile's mean must cover the difference with its
-clock-to-output and wire delay. Output setup kept at least +480.9 ps at SS
-(host_rsp_data[3]) and output hold +44.6 ps at FF (emu_rsp_rdata[116]) in
-run 13. These port margins were timed in OpenROAD on sign-off's parasitics
-of that corner, with the budgets counted from sign-off's reference register.
+The margins below are the thinnest of the paths that start or end at the
+ports of each interface, from sign-off's timing of each release in
+functional mode, with the budgets counted from sign-off's reference
+register of each clock. Every entry is worst at SS for setup and at FF for
+hold. The thinnest input margin is hold at FF, on the ring in 1.0 and 1.1
+and on the design side in 1.2 and 1.3. A fabric register whose clk_emu arrives ahead of
+the tile's mean must cover the difference with its clock-to-output and wire
+delay, and so must the ring's previous node and the host controller.
+
+.. list-table:: Thinnest port margins in functional mode (ps): setup at SS, hold at FF
+   :header-rows: 1
+
+   * - interface and check
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+   * - design side, input setup
+     - +600.2 (emu_req_valid)
+     - +596.7 (emu_req_valid)
+     - +482.1 (emu_req_valid)
+     - +626.0 (emu_req_valid)
+   * - design side, input hold
+     - +20.2 (emu_req_valid)
+     - +21.0 (emu_req_index[8])
+     - +18.5 (emu_req_wdata[108])
+     - +15.0 (emu_req_wdata[38])
+   * - design side, output setup
+     - +356.0 (emu_rsp_rdata[68])
+     - +352.4 (emu_rsp_rdata[68])
+     - +266.8 (emu_rsp_rdata[41])
+     - +587.6 (emu_rsp_valid)
+   * - design side, output hold
+     - +59.8 (emu_rsp_rdata[117])
+     - +59.4 (emu_rsp_rdata[117])
+     - +54.4 (emu_rsp_rdata[55])
+     - +81.5 (emu_req_ready)
+   * - backdoor, input setup
+     - +236.6 (host_rsp_ready)
+     - +236.6 (host_rsp_ready)
+     - +231.2 (host_rsp_ready)
+     - +257.4 (host_rsp_ready)
+   * - backdoor, input hold
+     - +18.6 (host_req_data[32])
+     - +18.6 (host_req_data[32])
+     - +21.5 (host_req_data[104])
+     - +24.9 (host_req_data[84])
+   * - backdoor, output setup
+     - +499.4 (host_rsp_data[69])
+     - +499.4 (host_rsp_data[69])
+     - +545.1 (host_rsp_data[72])
+     - +598.0 (host_rsp_data[16])
+   * - backdoor, output hold
+     - +53.1 (host_rsp_data[33])
+     - +53.1 (host_rsp_data[33])
+     - +53.5 (host_rsp_data[5])
+     - +54.7 (host_rsp_data[3])
+   * - ring, input setup
+     - +4,601.1 (ring_out_ready)
+     - +4,597.9 (ring_out_ready)
+     - +4,613.3 (ring_out_ready)
+     - +4,735.0 (ring_out_ready)
+   * - ring, input hold
+     - +9.2 (ring_in_data[15])
+     - +11.9 (ring_in_data[15])
+     - +19.3 (ring_in_data[27])
+     - +17.1 (ring_in_data[26])
+   * - ring, output setup
+     - +5,219.3 (ring_out_valid)
+     - +5,221.8 (ring_out_valid)
+     - +5,190.0 (ring_out_valid)
+     - +5,293.9 (ring_out_data[30])
+   * - ring, output hold
+     - +103.8 (ring_in_ready)
+     - +101.1 (ring_in_ready)
+     - +115.7 (ring_out_data[4])
+     - +66.4 (ring_out_data[2])
 
 Resets
 ------
@@ -265,13 +407,37 @@ scan_out[15:0]  out  chain outputs, held low in functional mode
 In functional mode scan_mode and scan_en must be held low. For shift the
 tester sets both high, holds every reset high and drives the 100 MHz scan
 clock into all four clock ports with aligned edges. Every port has 40% of
-the scan period (4,000 ps) each way from the mean clk_scan arrival. Shift
-hold in run 13 kept +21.8 ps at SS, +14.2 ps at TT and +7.5 ps at FF. The
-chain table, with the length, domains and lockup latches of each chain, is
-in the plan, section Scan. Every chain holds 637 flip-flops, except chain 10
-with 625. Note that only functional mode and
-shift are timed, and capture with scan_mode high and scan_en low has no mode
-of its own.
+the scan period (4,000 ps) each way from the mean clk_scan arrival
+(Clocks). The longest chain sets the shift cycles of a pattern.
+
+.. list-table:: Chains and shift hold (sign-off's shift mode; chains from the project's scan check)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+   * - scan flip-flops
+     - 10,188
+     - 10,320
+     - 10,320
+     - 7,758
+   * - flip-flops in each of the 16 chains
+     - 633 to 637
+     - 633 to 668
+     - 645
+     - 483 to 485
+   * - shift hold at SS, TT, FF
+     - +14.4, +14.8, +7.9 ps
+     - +14.0, +14.1, +6.6 ps
+     - +24.6, +15.1, +8.2 ps
+     - +25.3, +14.8, +8.2 ps
+
+The chain table of release 1.0, with the domains and lockup latches of each
+chain, is in the plan, section Scan. Note that only functional mode and shift
+are timed, and capture with scan_mode high and scan_en low has no mode of
+its own.
 
 Hand-off views
 --------------
@@ -285,6 +451,8 @@ handoff-selftest`` damages each view in turn and sees its read-back fail.
 ``make eco1-handoff`` and ``make grade-handoff`` do the same for release 1.1
 and for the speed grade, into ``build/bae_eco1/handoff`` and
 ``build/bae_1200/handoff``, and check that the abstract equals 1.0's.
+``make s2-handoff`` does the same for the derivative, into
+``build/bae_s2/handoff``, whose abstract is its own.
 
 .. list-table::
    :header-rows: 1
@@ -322,65 +490,47 @@ The models are written without the ports' driving cell, which would
 otherwise be counted into every arc. Their setup and hold arcs carry the
 5% on-chip-variation derate of the block's constraints, but their
 clock-to-output arcs do not, so the chip must derate the block's cell
-delays by 5% as it derates its own. With that derate, outputs agree with
-flat timing of the routed block within 1.1 ps in run 13, and inputs within
-6.2 ps at SS, 4.6 ps at TT and 3.4 ps at FF, the model being the more
+delays by 5% as it derates its own. With that derate the models agree with
+flat timing of the routed block as below, the model being the more
 pessimistic (``make handoff-check`` compares 18 ports of the three
 interfaces at each corner against a 10 ps limit). The reset pins get
 ordinary setup and hold arcs, which are tighter than the block's own bound
 on them, and scan_mode, scan_en and scan_out have no arcs in functional
 mode.
 
-The views of release 1.0 were built and read back on a copy of the build
-of run 13, with sign-off's parasitics and the own checks' logs. Every
+.. list-table:: Largest difference of model and flat timing (ps)
+   :header-rows: 1
+
+   * - ports
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+   * - outputs, SS, TT, FF
+     - 1.2, 1.0, 0.7
+     - 1.2, 1.0, 0.7
+     - 1.8, 1.0, 0.8
+     - 1.1, 0.3, 0.6
+   * - inputs, SS, TT, FF
+     - 10.7, 6.6, 5.4
+     - 10.7, 6.6, 5.4
+     - 7.3, 4.9, 3.7
+     - 10.0, 5.6, 3.8
+
+The input models of 1.0 and 1.1 are 10.7 ps more pessimistic than flat
+timing at the setup of host_rsp_ready at SS, over the 10 ps that the
+read-back allows, so ``make handoff-check`` fails on their views. The
+error is on the safe side: a top timed with them loses up to 10.7 ps of
+margin at that pin and sees no false pass. Its cause has not been looked
+into.
+
+The views of each release come from its delivered layout, with sign-off's
+parasitics and the own checks' logs of that layout. On 1.2 and 1.3 every
 read-back passed at SS, TT and FF, and each one failed on its damaged view.
-
-Layouts of run 19
------------------
-
-Each release was built again by its own target, 1.1 as its ECO on the new
-final database of 1.0, and signed off (runs/19_backdoor_write_rate.rst).
-For the chip the ports behave as before, except that backdoor write bursts
-now keep one access a slot, or the host's beat rate, at fold 2 as at the
-other folds. The hand-off views come from the new layouts.
-
-.. table:: Clock arrival of release 1.1 in run 19 (ps), macro clock pins counted
-
-   ========  ======  ========  =====  ======  ====
-   clock     corner  earliest  mean   latest  skew
-   ========  ======  ========  =====  ======  ====
-   clk_core  SS      295.4     338.4  349.4   54.0
-   clk_core  TT      216.2     249.3  262.6   46.4
-   clk_core  FF      173.0     200.5  214.6   41.6
-   clk_emu   SS      304.0     340.4  346.8   42.8
-   clk_emu   TT      225.0     250.4  257.0   32.0
-   clk_emu   FF      180.0     201.0  209.2   29.2
-   clk_host  SS      317.3     371.8  373.2   55.9
-   clk_ring  SS      289.4     336.5  344.5   55.1
-   ========  ======  ========  =====  ======  ====
-
-The trees are about 40 ps later than those of run 13 at SS, so a top that
-balances its own registers against the tile's must take these means.
-
-.. table:: Figures of run 19 that the chip sees
-
-   ======================  =====================  =====================  =====================  =====================
-   figure                  1.0                    1.1                    1.2                    1.3
-   ======================  =====================  =====================  =====================  =====================
-   setup WNS, func SS      +31.7 ps               +30.9 ps               +42.8 ps               +119.0 ps
-   hold, func at FF        +7.9 ps                +6.6 ps                +8.2 ps                +8.2 ps
-   shift hold SS, TT, FF   +14.4, +14.8, +7.9 ps  +14.0, +14.1, +6.6 ps  +24.6, +15.1, +8.2 ps  +25.3, +14.8, +8.2 ps
-   power at TT (workload)  146.7 mW               147.3 mW               160.7 mW               88.3 mW
-   drop VDD, VSS           1.66%, 1.46%           1.64%, 1.47%           1.94%, 1.52%           1.85%, 1.64%
-   model against flat, SS  10.7 ps                10.7 ps                7.3 ps                 10.0 ps
-   scan chain lengths      633 to 637             633 to 668             645                    483 to 485
-   ======================  =====================  =====================  =====================  =====================
-
-The timing models of 1.0 and 1.1 are 10.7 ps more pessimistic than flat
-timing at the setup of host_rsp_ready at SS, which is over the 10 ps that
-the read-back allows, so ``make handoff-check`` fails on their views. The
-error is on the safe side, so a top timed with them loses up to 10.7 ps of
-margin at that pin and sees no false pass.
+On 1.0 and 1.1 every read-back passed except the model comparison at SS
+above. The targets stop at that failure, so the damaged-view tests, which
+test the read-back rather than the views, ran on the views of 1.2 and 1.3
+only.
 
 Release 1.1
 -----------
@@ -394,39 +544,36 @@ rises are no longer lost.
 
 For the chip the boundary does not change. The outline, pins, their order
 and shapes and the supply pins are those of 1.0, and the abstract
-``bae.lef`` of 1.1 equals 1.0's byte for byte. Budgets, clocks, resets and
-the power-up sequence are unchanged. The change is made as an ECO on the
-layout of 1.0 (runs/14_eco1.rst). On the layout of run 19 no cell of 1.0
+``bae.lef`` of 1.1 equals 1.0's byte for byte. ``make eco1-handoff`` stops
+at the model comparison (Hand-off views) before it compares the two
+abstracts, so on the delivered layouts they were compared by the target's
+own ``cmp`` command, run on its own. Budgets, clocks, resets and the
+power-up sequence are unchanged. The change is made as an ECO on the
+layout of 1.0 (runs/14_eco1.rst). In the delivered layout no cell of 1.0
 moved, 776 cells were added, 128 removed and 1,555 nets rerouted.
 
 What the chip sees change:
 
 * the hand-off views (Liberty, netlists, SPEF, SDC, GDS), which come from
-  the ECO's layout. In run 19 the model's read-back fails at host_rsp_ready
-  (Layouts of run 19). The constraints of 1.1 bound one more crossing, from
+  the ECO's layout. The constraints of 1.1 bound one more crossing, from
   the held memory number and index on the clk_core side to ERROR_ACCESS on
   the clk_ring side, and the echo of the error toggles now starts at the
   ring side's record of them.
-* the scan chains: 132 flip-flops more, 10,320 in all in run 19, in chains
-  of 633 to 668, so a pattern shifts 668 cycles instead of 637.
-* the margins in run 19: hold at FF is +6.6 ps in both modes (+7.9 ps in
-  1.0), clk_core skew at SS is 54.0 ps (53.6 ps) and clk_ring skew 55.1 ps
-  (47.9 ps).
+* the scan chains: 132 flip-flops more, in segments of the existing
+  chains, so a pattern shifts more cycles (Scan).
+* clk_ring: the new ERROR_ACCESS flip-flops hang on leaf buffers of their
+  own, and clk_ring's spread is wider than in 1.0 (Clocks).
 * power: the 62 new flip-flops on the ring node's clk_core side run on the
-  ungated clock, so idle standard-cell power is 6.17% of full load
-  (5.85% in 1.0) in run 19.
+  ungated clock, so idle standard-cell power is a larger share of full
+  load than in 1.0 (Supply).
 
 Release 1.2, the 1,200 MHz grade
 --------------------------------
 
-The layout figures of this section are those of runs 15 and 16, on the
-earlier layout of the same outline and pins. Those of run 19 are in
-Layouts of run 19.
-
 Release 1.2 is release 1.1 at clk_core 1,200 MHz and clk_emu 600 MHz. The
 function, the registers and the interface are those of 1.1, and so are the
 outline, pins, pin order and supply pins, so the chip can take either grade
-in the same slot. The grade was laid out again from synthesis with the same
+in the same slot. The grade is laid out from synthesis with the same
 floorplan, grid and clock structure (runs/15_grade.rst), so its cells,
 wiring and hand-off views are its own.
 
@@ -447,55 +594,20 @@ resets are bounded to 833 ps from the pin to their synchronizers. The
 bounds inside the tile on the ring handshake, the error events and the scan
 paths keep 1.1's 909 ps, because they do not depend on the period.
 
-Mean clock arrival in sign-off, from which the port budgets count (ps):
-
-========  =====  =====  =====
-clock     SS     TT     FF
-========  =====  =====  =====
-clk_core  313.5  232.1  187.3
-clk_emu   306.0  227.7  185.0
-clk_host  329.6  239.3  191.0
-clk_ring  305.9  227.2  184.5
-========  =====  =====  =====
-
-clk_emu arrives about 3 ps later than in 1.1 at SS (302.8 ps), and fabric
-tiles that balance to it should take the grade's figure. Skew of clk_core
-is 58.8, 47.8 and 40.4 ps at SS, TT and FF and its insertion 335.2 ps at
-SS, against 60 and 380 ps.
+Its clock arrival, port margins, power, scan chains and hand-off model
+figures are in the tables of the sections above. Since the grade was laid
+out from synthesis, none of them is 1.1's, and fabric tiles that balance
+to clk_emu must take the grade's figures.
 
 What else the chip sees change:
 
-* power: 159.2 mW at TT under the workload's full load, of which 120.2 mW
-  is the macros' estimate at the scaled figures of the specification, and
-  idle standard-cell power is 6.03% of full load (run 16; 5.96% in run 15,
-  with other random traffic in the workload run). The static drop is 1.83%
-  on VDD and 1.47% on VSS.
-* the scan chains: 16 chains of 637 to 645 flip-flops, so a pattern
-  shifts 645 cycles.
-* the margins: hold at FF is +8.4 ps in both modes (+5.8 ps in 1.1), and
-  clk_core skew at SS is 58.8 ps (57.7 ps), now the thinnest margin.
-* port timing, from sign-off's timing of the grade: input hold on the
-  design side at FF is +16.6 ps (emu_req_wdata[64] into u_emu.request_q,
-  +24.7 ps in 1.1), so a fabric register whose clk_emu arrives ahead of
-  the tile's mean has less to spare. Input setup keeps at least +238.4 ps
-  at SS (host_rsp_ready), output setup at least +310.9 ps at SS
-  (emu_rsp_rdata[72]) and output hold +53.9 ps at FF (host_rsp_data[26]).
-* the hand-off views of ``make grade-handoff`` in ``build/bae_1200/handoff``.
-  Every read-back passed, each failed on its damaged view, the models of
-  the grade agree with flat timing within 4.8, 4.8 and 3.4 ps at SS, TT
-  and FF, and its ``bae.lef`` equals 1.0's byte for byte.
-* its sign-off: ``SIGNOFF PASS`` with the release bars (run
-  16_bench_model). The one item that had stayed open, a gate-level
-  testbench run that failed on a fault of the testbench's own model,
-  closed when the model was mended; the layout, its views and every figure
-  above are unchanged.
+* power: the specification's macro figures scale with the clock
+  (Supply).
+* nothing at the boundary: the grade's ``bae.lef`` equals 1.0's byte for
+  byte (``make grade-handoff``).
 
 Release 1.3, the two-slice derivative
 -------------------------------------
-
-The layout figures of this section are those of run 18, on the earlier
-layout of the same outline and pins. Those of run 19 are in Layouts of
-run 19.
 
 Release 1.3 is release 1.1 with two macros per bank instead of four. The
 function, the registers, the port list, the clocks and the budgets are
@@ -530,36 +642,17 @@ east edges. Pins keep 1.1's edges, layers and name order.
 The west pins are 0.17 um apart on average, against about 0.5 um in 1.1,
 so the fabric's wires must fan in to a 50 um stretch of the edge.
 
-The trees are shorter than 1.1's, so the clocks arrive earlier, and
-fabric tiles that balance to clk_emu should take these figures. Mean clock
-arrival in the derivative's sign-off, from which the port budgets count
-(ps):
+The trees are shorter than 1.1's, so the clocks arrive earlier (Clocks),
+and fabric tiles that balance to clk_emu must take the derivative's
+figures.
 
-========  =====  =====  =====
-clock     SS     TT     FF
-========  =====  =====  =====
-clk_core  240.5  176.1  141.1
-clk_emu   238.4  173.5  139.1
-clk_host  243.3  175.7  139.6
-clk_ring  235.2  171.9  138.5
-========  =====  =====  =====
+What else the chip sees differ from 1.1:
 
-What else the chip sees differ from 1.1 (run 18_derivative):
-
-* power: 85.7 mW at TT under the workload's full load, with the macros at
-  the specification's figures, and idle standard-cell power 8.25% of full
-  load (5.67% in 1.1), because the ports and the ring node keep their size
-  while the row engine and banks halve. The static drop is 1.80% on VDD
-  and 1.67% on VSS, with 12 bumps a rail on this die.
-* the scan chains: 16 chains of 475 to 485 flip-flops, so a pattern shifts
-  485 cycles.
-* the margins: hold at FF is +8.5 ps in functional mode, and shift hold is
-  +5.0 ps at TT (scan_in[15]); clk_core skew at SS is 59.3 ps of the 60.
-  Output hold on the design side is +53.0 ps at FF (emu_rsp_rdata[82]).
-* the hand-off views of ``make s2-handoff`` in ``build/bae_s2/handoff``.
-  Every read-back passed, each failed on its damaged view, and the models
-  agree with flat timing within 5.9, 4.1 and 3.2 ps at SS, TT and FF. The
-  abstract is the derivative's own.
+* power: idle standard-cell power is a larger share of full load than in
+  1.1, because the ports and the ring node keep their size while the row
+  engine and banks halve (Supply). The static drop analysis feeds the die
+  from 12 bumps a rail.
+* the scan chains are shorter (Scan).
 
 Both tiles' views name the block ``bae``: the LEF macro, the Liberty cell,
 the netlist's module and the GDS top cell. A chip that uses both tiles
@@ -577,9 +670,7 @@ only, so these figures are estimates:
 * timing through the macros at SS and FF, which the constraints derate by
   10% each way instead of 5%. This includes the 50 ps hold of the macro
   inputs and the macros' read paths.
-* the macros' power, 113.2 mW of the 148.3 mW at TT in run 13.
-* the static drop that this power causes, 1.66% on VDD and 1.30% on VSS in
-  run 13.
+* the macros' power, and the static drop that it causes (Supply).
 
 The tile's Liberty models carry the same estimate in every arc that passes
 a macro. The idle-power ratio counts standard cells only.

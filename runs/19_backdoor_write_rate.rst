@@ -255,8 +255,9 @@ Not run or not checked
   setup at SS, over the 10 ps that the check allows (the model the more
   pessimistic), so ``make handoff-check`` fails on both, and on 1.1 ``make
   eco1-handoff`` stopped before its self-tests and the comparison of the
-  abstract with 1.0's. 1.2 and 1.3 pass (7.3 and 10.0 ps). The cause was
-  not looked into.
+  abstract with 1.0's. That comparison was then run on its own, by the
+  target's ``cmp`` on the two ``bae.lef`` files: equal byte for byte. 1.2
+  and 1.3 pass (7.3 and 10.0 ps). The cause was not looked into.
 * The Murphi model has no core reset with accesses in flight, so it cannot
   show the tear of the bank-by-bank draft. The testbench's reset_core sweep
   does.
