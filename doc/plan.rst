@@ -689,11 +689,12 @@ extracted wires (see Floorplan).
 Scan
 ----
 
-All registers but the reset synchronizers are scan flip-flops, 10,180 of
-them in 16 chains, stitched by placement. The longest chain sets the shift
-cycles of every pattern, so the chains are balanced to within one flip-flop
-of 637. clk_core has 9,279 flip-flops and 13 chains of its own. clk_emu,
-clk_host and clk_ring have 296, 322 and 283, fewer than a balanced chain, so
+All registers but the reset synchronizers are scan flip-flops, 10,188 of
+them in release 1.0, in 16 chains stitched by placement. The longest chain
+sets the shift cycles of every pattern, so no chain is longer than the
+mean rounded up, 637. clk_core has 9,287 flip-flops and 13 chains of its own.
+clk_emu, clk_host and clk_ring have 296, 322 and 283, fewer than a balanced
+chain, so
 each of their chains starts in its own domain and runs on into the clk_core
 flip-flops nearest its last one. Inside clk_core a chain keeps to one gated
 branch where its length allows.
@@ -722,35 +723,36 @@ latch with hold unchecked, and the clk_emu hop is timed as an ordinary
 clk_emu to clk_core path. Shift mode times all three with the one scan
 clock.
 
-The chains as stitched at placement (run 13_scan_order):
+The chains of release 1.0 as delivered (run 19_backdoor_write_rate, traced
+in the final netlist):
 
 =====  ==========  ================  ======  =======
 chain  scan_in     domains           length  lockups
 =====  ==========  ================  ======  =======
-0      0           clk_core          637     2
-1      1           clk_core          637     3
-2      2           clk_core          637     1
-3      3           clk_core          637     0
-4      4           clk_core          637     2
+0      0           clk_core          637     0
+1      1           clk_core          637     1
+2      2           clk_core          637     2
+3      3           clk_core          637     3
+4      4           clk_core          637     1
 5      5           clk_core          637     0
-6      6           clk_core          637     0
-7      7           clk_core          637     2
-8      8           clk_core          637     1
-9      9           clk_core          637     0
-10     10          clk_core          625     0
+6      6           clk_core          633     2
+7      7           clk_core          637     0
+8      8           clk_core          637     0
+9      9           clk_core          637     2
+10     10          clk_core          637     0
 11     11          clk_core          637     0
 12     12          clk_core          637     1
-13     13          clk_emu (296),    637     8
+13     13          clk_emu (296),    637     6
                    clk_core (341)
-14     14          clk_host (322),   637     3
+14     14          clk_host (322),   637     4
                    clk_core (315)
-15     15          clk_ring (283),   637     3
+15     15          clk_ring (283),   637     6
                    clk_core (354)
 =====  ==========  ================  ======  =======
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The mean is 636.25
-flip-flops and the longest chain is 0.1% over it, against 12.2% (714) when
-each chain stayed in one domain. A chain never ends on a synchronizer's
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The mean is 636.75
+flip-flops and the longest chain is 0.04% over it, against about 12% (715)
+when each chain stayed in one domain. A chain never ends on a synchronizer's
 first stage.
 
 ``scan_mode`` high opens every clock gate and bypasses the reset
@@ -1028,9 +1030,10 @@ all macros         21          37
 Synthesis
 ~~~~~~~~~
 
-The planned size was about 33,000 cells. Synthesis at SLICES = 2 gives
-36,785 standard cells of 5,208.6 um2 with 7,768 registers and 1.7% SLVT, so
-the planned size is corrected to about 37,000. The ceiling of 66,000 stays
+The planned size was about 33,000 cells. Synthesis at SLICES = 2 gave
+36,785 standard cells of 5,208.6 um2 with 7,768 registers and 1.7% SLVT when
+the outline was derived (run 18_derivative), so the planned size is
+corrected to about 37,000. The ceiling of 66,000 stays
 as the specification gives it. The row engine and the banks scale with the
 row, while the host port, the address unit, the design port and the ring
 node keep their size, because their widths follow the 128-bit word and the
@@ -1050,8 +1053,8 @@ other          343     32.0        31.7
 total          36,785  5,208.6     7,007.8
 =============  ======  ==========  ===============
 
-The SLICES = 4 column is release 1.0's synthesis. The ring node has grown
-by release 1.1's ERROR_ACCESS register.
+The SLICES = 4 column is release 1.0's synthesis of the same time. The ring
+node has grown by release 1.1's ERROR_ACCESS register.
 
 Outline
 ~~~~~~~
@@ -1123,125 +1126,81 @@ pattern centred on the die. The macros dissipate 38.8 mW (17 x 2.0 and
 
 The 16 scan ports are in the RTL, so the derivative keeps 16 chains:
 13 in clk_core and one starting in each of clk_emu, clk_host and clk_ring.
-The 7,750 scan flip-flops give chains of 475 to 485, with 22 lockup
-latches.
+The 7,758 scan flip-flops give chains of 483 to 485, with 20 lockup
+latches (run 19_backdoor_write_rate).
 
 The derivative's plan section was reviewed on its own before the floorplan
-was fixed (design review, D1 to D12). Its first layout, with the descriptor
-24 um in and the FIFO columns 6 um apart, routed with no marker but with
-global-routing overflow at the descriptor's east edge. The second, with
-the macros where they stand above, passed sign-off with ``--record``
-(run 18_derivative).
+was fixed (design review, D1 to D12), and the macros stand where the
+review's findings put them (run 18_derivative).
 
 Status
 ------
 
-The complete RTL synthesizes at SLICES = 4 to 49,737 standard cells of
-7,007.8 um2 beside the 37 macros, with 10,198 registers and 1.1% of the
-cells SLVT.
+The RTL of release 1.0 synthesizes at SLICES = 4 to 49,699 standard cells
+of 7,016.2 um2 beside the 37 macros, with 10,206 registers and 1.4% of the
+cells SLVT (run 19_backdoor_write_rate).
 
 =============  ======  ==========
 unit           cells   area (um2)
 =============  ======  ==========
-row engine     21,294  2,900.2
-banks (8)      11,799  1,664.7
-host port      7,181   1,020.1
-address unit   5,180   793.4
-design port    2,008   318.5
-ring node      1,844   265.7
-scheduler      90      13.5
-other          341     31.7
-total          49,737  7,007.8
+row engine     21,174  2,897.5
+banks (8)      11,966  1,681.7
+host port      7,143   1,016.3
+address unit   5,141   789.5
+design port    2,016   319.9
+ring node      1,799   262.4
+scheduler      116     17.1
+other          344     32.1
+total          49,699  7,016.2
 =============  ======  ==========
 
 The other cells are the reset synchronizers and the port buffers. The
-planned size is corrected at RTL freeze to about 50,000 cells, with a
+planned size was corrected at RTL freeze to about 50,000 cells, with a
 ceiling of 100,000, since synthesis at SLICES = 4, the largest value that
-the design accepts, gives 49,737 and the units need no more for their
+the design accepts, gave 49,737 then and the units need no more for their
 function. Nothing is padded or cut to move the count. With scan the cells
 take 7,749.9 um2, which gave the frozen core of 267.624 x 191.16 um at
 63.01% described under Floorplan. The flow runs through detailed routing
 with no router marker (run 06_macro_gap_channels).
 
 The first full pass reached GDS and a whole sign-off in both modes (run
-08_eco_signoff), and RTL freeze is declared on that RTL at commit b5e50cf.
+08_eco_signoff), and RTL freeze was declared on that RTL at commit b5e50cf.
 The frozen outline is a die of 269.784 x 193.32 um (52,154.6 um2) and a
 core of 267.624 x 191.16 um (51,159.0 um2), with 49,737 cells after
-synthesis. An RTL change from here needs a reason from a report, a review
-finding or a failing test.
+synthesis at freeze. An RTL change from then on needs a reason from a
+report, a review finding or a failing test. Two have been made: release
+1.1's ERROR_ACCESS register (interface, Recorded design access; design
+review, E1 to E6), and the backdoor's early write-back (Slots and bank use;
+design review, B1 to B3), without which backdoor write bursts at fold 2
+fall below one access a slot.
 
-The layout built from commit 33c14fa, with the denser top mesh, the balanced
-trees and both ECO rounds, passes the whole sign-off in both modes
-(``SIGNOFF PASS``, 28 checks) and every own check (run
-09_grid_clock_rounds).
-
-With the outline fixed in the settings, the chains balanced and the clock
-trees rebuilt with inverter pairs and the wide rule, the layout that a
-clean checkout of commit 6bcd8c5 builds passes every own check and 24
-sign-off checks, but routing leaves 54 markers over the south bank rows
-(run 12_release_signoff). Their cause was the order of the scan chains,
-which ran each branch across the bank rows. With the chains in column
-bands and the shift round's hold cells on three scan inputs trimmed, the
-layout that a clean checkout of commit 9be22a5 builds passes the whole
-sign-off with the release bars (``SIGNOFF PASS``, 28 checks) and every own
-check, with nothing open (run 13_scan_order). It is release 1.0.
-
-Release 1.1 adds the ERROR_ACCESS register (interface, Recorded design
-access), reviewed on its own plan (design review, E1 to E6) and made as a
+Release 1.0 is laid out from synthesis by ``make gds``. Release 1.1 is a
 functional ECO on the final database of release 1.0, so that 1.0's RTL,
-scripts and outline stay as they are. The patch in ``eco/`` is applied to
-a copy of the sources. Its cones are copied into the database with the new
+scripts and outline stay as they are: the patch in ``eco/`` is applied to
+a copy of the sources, its cones are copied into the database with the new
 flip-flops on leaf buffers of their own and in segments of the existing
-chains, and the ECO's layout passes sign-off with its own configuration and
-a frozen table (run 14_eco1). ``make signoff`` from a clean checkout of
-commit 3dfa83f builds both layouts and signs off both with the release
-bars, with every own check passing (run 14_eco1, Clean checkout).
+chains, and the ECO's layout is signed off with its own configuration and
+a frozen table (run 14_eco1). Release 1.2, the 1,200 MHz grade, is 1.1's
+sources retimed and laid out from synthesis by the same stage scripts (run
+15_grade). Release 1.3 is 1.1's function at two slices in an outline of its
+own (Two-slice derivative). All four are laid out from the current sources
+and each passes sign-off and every own check of ``make checks`` (run
+19_backdoor_write_rate). The README, section Status and releases, gives
+each release's verdict and what is open.
 
-On both releases sign-off's function checks pass with the twelve bench
-runs, 99.4% of lines and 98.2% of branches covered, 30 of 30 mutants found
-(18 of 20 in control logic) and gate-level simulation of both netlists from
-four starts. The RTL check passes with a note on both. Its 31 compare
-points of ``u_address.backdoor_s3_position_q``, the backdoor's i x W
-product, rest on 64 random runs of 20,000 cycles rather than on a proof.
-The equivalence proof of the layout netlist against the RTL (``make equiv``
-for 1.0, ``make eco1-equiv`` for 1.1) covers them, since it proves that the
-netlist's outputs and macro inputs follow the RTL's for every input
-sequence.
+Sign-off's RTL check passes with a note on every release: it compares with
+scan_en low only, and its 31 compare points of
+``u_address.backdoor_s3_position_q`` (29 at two slices), the backdoor's
+i x W product, rest on random cycles rather than on a proof. The equivalence proof of each layout netlist against its
+RTL (``make equiv`` for 1.0, and the ``-equiv`` target of each other
+release) covers them, since it proves that the netlist's outputs and macro
+inputs follow the RTL's for every input sequence.
 
-In both releases the worst functional setup path at every corner is a test
-path, from the scan input scan_in[14] into a scan data pin of the host
-response FIFO, which the constraints bound like a crossing (see Scan). The
-function's own worst path is found with scan_en low and the scan inputs and
-scan data pins left out (``make function-paths`` and ``make
-eco1-function-paths``, which time it beside the worst of all at each corner
-on sign-off's parasitics). It is the backdoor's i x W product in the address
-unit at SS, a bank read into the row engine's window at TT and a descriptor
-read at FF. The slacks of both paths at each corner are in run 14_eco1.
-
-Release 1.2, the 1,200 MHz grade, is laid out from synthesis by the same
-stage scripts (run 15_grade). Its first sign-off failed one gate-level
-bench run on a fault of the testbench's model, which lost a word's first
-value when two writes to it were cut by resets. The model was mended
-against the interface specification's table of writes cut by a reset, a
-seed search of 1,800 Verilator runs found no other fault of the testbench
-or the tile, and ``make signoff`` from a clean checkout signed off all three
-releases again with the mended testbench, each layout byte for byte as
-before (run 16_bench_model).
-
-Run 17_control_mutants looked at the two control mutants that every
-sign-off reports as survivors. Mutant 95 is proved invisible at the ports
-(design review M1), and mutant 99 is seen from a zero start but not from
-the all-ones start of sign-off's mutant runs. The same run mended a check
-of the testbench model that let a read accept a later write of its own
-port. Release 1.3, the two-slice derivative, is laid out from synthesis in
-an outline of its own (Two-slice derivative, run 18_derivative).
-
-Run 19_backdoor_write_rate changed the RTL for a failing requirement:
-backdoor write bursts at fold 2 fell below one access a slot, because an
-access waited on the write-back of its own access two slots earlier in the
-same bank. The scheduler now writes a backdoor row back at the D edge where
-its bank captures it when the design read leaves the access's banks free
-(Slots and bank use), reviewed on its first draft (design review, B1 to
-B3). The scheduler grows from 90 to 116 cells. All four releases were laid
-out again from synthesis, 1.1 as its ECO on the new 1.0, and each passes
-sign-off and every own check of ``make checks``.
+In releases 1.0 and 1.1 the worst functional setup path at SS and TT is a
+test path, from the scan input scan_in[14] into a scan data pin of a
+synchronizer of the host request FIFO, which the constraints bound like a
+crossing (see Scan), and at FF a read of that FIFO's macro. The function's
+own worst path is found with scan_en low and the scan inputs and scan data
+pins left out (``make function-paths``, ``make eco1-function-paths``,
+``make grade-paths`` and ``make s2-paths``, which time it beside the worst
+of all at each corner on sign-off's parasitics).
