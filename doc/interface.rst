@@ -563,12 +563,14 @@ word and every descriptor keep their values through any reset. In particular:
 * rst_core_n alone: every port's logic behind the core is reset. The ring
   keeps passing packets. A descriptor access in progress ends at the third
   clk_ring edge after rst_core_n falls, with busy cleared and error bit 4
-  set. A descriptor command carried out from that edge until the fourth
+  set. It may or may not take effect, and a read may leave DESC_DATA at
+  zero. A descriptor command carried out from that edge until the fourth
   clk_ring edge after rst_core_n rises ends at once with busy clear, error
   bit 4 set and no effect (a refused write sets bit 3 instead). The
-  backdoor restarts as below. ERROR and ERROR_ACCESS keep their values. The error events of accesses taken in
-  the 100 ns before rst_core_n falls may or may not arrive, and those of
-  accesses taken after it rises always do (from release 1.1).
+  backdoor restarts as below. ERROR and ERROR_ACCESS keep their values.
+  The error events of accesses taken in the 100 ns before rst_core_n falls
+  may or may not arrive, and those of accesses taken after it rises always
+  do (from release 1.1).
 * rst_host_n alone: the backdoor restarts as below. The design side and the
   ring carry on.
 * rst_ring_n alone: the ring registers return to zero, ring_in_ready and
